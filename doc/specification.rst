@@ -1,0 +1,803 @@
+==========================
+Chomutov-A2A specification
+==========================
+
+Chomutov-A2A is the all-to-all chunk permutation engine of one 400G port of an
+AI cluster NIC. It reads every peer's share of an all-to-all exchange from host
+memory and sends it to the network, and it writes every chunk that arrives from
+the network to its place in host memory. The NIC carries two engines, one per
+port, and this specification covers one.
+
+The engine is built on ASAP7 at 1.0625 GHz in two levels. The top level,
+``a2a_top``, holds the spine flat together with four instances of one hardened
+slice, ``a2a_slice``. The spine walks the per-peer descriptor tables, steers
+received traffic to the slices and runs memory BIST. Each slice owns 16 of the
+64 peers and stages their chunks in eight SRAM banks. The ports and registers
+are given in the Interface.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Value
+   * - Core clock
+     - ``core_clk``, 1.0625 GHz (941 ps), one hundredth of the MAC's
+       106.25 Gb/s lane rate
+   * - APB clock
+     - ``apb_clk``, 100 MHz, asynchronous to ``core_clk``
+   * - Modes
+     - ``func``, ``bist`` and ``shift``
+   * - Corners
+     - SS (0.63 V, 100 C) for setup and hold, FF for hold, TT for power and
+       IR drop
+   * - Memories
+     - 34 ``fakeram_256x64`` macros (16.72 x 42 um, pins on one long edge on
+       M4), eight in each slice and two in the spine
+   * - Slices
+     - ``u_slice0`` (NW), ``u_slice1`` (NE), ``u_slice2`` (SW) and
+       ``u_slice3`` (SE). Slice s owns peers 16s to 16s+15.
+   * - Size
+     - About 125,000 placed cells, of which 27,000 are in each slice and
+       17,000 in the spine (estimates of the plan)
+   * - ``CHUNKS_PER_PEER``
+     - Receive window and credit limit of each peer. The default is 64, and
+       32 to 128 are supported.
+
+Data flow
+=========
+
+A chunk is 256 bytes, or sixteen 128-bit beats. Peer p sends and receives
+ceil(length[p] / 256) chunks, and chunk k of peer p lies at base[p] + k ×
+stride[p] in host memory. Every chunk has 16 beats except a peer's last chunk,
+which has ceil((length[p] - 256k) / 16). Lengths, bases and strides are
+multiples of 16 bytes, and a peer of length 0 has no chunks.
+
+Send path
+---------
+
+Each slice grants free transmit buffers to the walker in the spine, and sends
+with them a mask of its peers that hold an unreserved credit. The walker gathers
+only for peers whose mask bit is set, and the credit is spent when the gather is
+issued, so a peer without credit never holds a buffer. For every granted buffer
+the walker issues one host read request, tagged with operation, slice and
+buffer, and passes the slice its gather work (peer, chunk, buffer and beat
+count). The DMA engine returns the data on the slice's own gather lane, in
+request order for that lane. The slice writes the beats into staging and
+appends the buffer to the peer's send queue. Peers with a queued chunk are
+served in round-robin order. Each chunk is read out of staging onto the slice's
+transmit lane with its header in TUSER, and the buffer is freed after the last
+beat has been sent.
+
+Receive path
+------------
+
+The spine reads the source peer of each receive beat and steers the beat to the
+slice that owns that peer. The slice checks the chunk index against the peer's
+window, sets the arrival bit, allocates a receive buffer and writes the beats
+into staging. At the last beat it asks the walker for the chunk's host address,
+reads the chunk back and writes it to the host write lane with one 48-bit
+address per beat. When the lowest chunks of a window have arrived, the window
+base moves up and the slice returns that many credits to the sender.
+
+Operations and credits
+======================
+
+Software loads the tables over APB and starts an operation by writing
+``CTRL.START`` with a one-bit operation number. Every chunk header, gather tag
+and credit message carries this number. The receiver grants credits, and a
+sender begins every operation with no credit for any peer.
+
+At the start the walker reads the length of all 64 peers from the active table
+and gives every slice the chunk count of each of its 16 peers. It then signals
+the start to all slices and begins to walk. At the start a slice takes the new
+operation number, clears every window (base 0, bitmap empty), zeroes its send
+credit counters, adds any credits banked for the new operation and empties the
+bank. It then sends a grant of ``CHUNKS_PER_PEER`` credits for the new operation
+to every one of its 16 peers. The slice also acknowledges the start through the
+mask's register stages, as a debit acknowledge for every peer, and the walker
+issues no gather until it has seen that acknowledge. This is needed because at
+the end of an operation every count is at ``CHUNKS_PER_PEER``, so the mask in
+the register stages still shows every bit set for a few cycles after the
+counters are zeroed.
+
+A start is accepted only while no operation is active. An operation stays
+active until all of the following hold:
+
+* the walker has issued every gather of the operation,
+* every transmit buffer of every slice is free,
+* every peer's send credit count is back at ``CHUNKS_PER_PEER``,
+* every slice has received every chunk of every peer and written it to the host,
+  and has no credit return pending.
+
+Because a start waits for every credit to come back, no credit of the previous
+operation can arrive after it. This matters because a one-bit number cannot
+tell a late credit of operation N from an early one of N+2. An engine also
+cannot finish an operation before every other engine has started it, so no two
+engines are more than one operation apart.
+
+Credits
+-------
+
+A credit message for peer p carries a count and an operation number. The slice
+that owns p adds the count to p's send credits if the number is the current
+one, and to p's bank if it is the other one. Both counters saturate at
+``CHUNKS_PER_PEER`` and raise a sticky overflow flag if a message would take
+them past it. Until the first start after power-on or a core reset,
+``net_crin_ready`` is low and credit messages wait at the MAC, because a grant
+from a peer that started earlier would otherwise be lost and that peer's
+operation would never end. A credit message is therefore never dropped for
+arriving before a start.
+
+A peer's mask bit is set while its credits exceed its reserved credits. The
+walker takes a set bit as permission for exactly one gather of that peer, and
+then ignores the bit until the slice acknowledges the debit. The slice
+decrements the peer's credits when it accepts the gather work, and sends the
+debit acknowledge once the mask it sends reflects the decrement. Mask and
+acknowledge pass through the same register stages, so the walker never acts on
+a mask bit that is older than its last gather.
+
+Windows
+-------
+
+Peer p's window covers chunks base(p) to base(p) + ``CHUNKS_PER_PEER`` - 1.
+A chunk is accepted if its operation number is the current one, an operation
+has been started since the last core reset, its index lies in the window and
+below the peer's chunk count, and its arrival bit (index mod
+``CHUNKS_PER_PEER``) is clear. Any other chunk is taken from the lane in full,
+dropped and counted. The arrival bit is set at the first beat of an accepted
+chunk, not when the chunk is scattered, so a duplicate that arrives while the
+first copy is still in staging is caught.
+
+The check at the first beat reads the base and arrival bits of its own cycle,
+and the arrival bit is set at the edge that takes the beat. When bit base(p) is
+set, the base moves up over the set bits, one chunk a cycle, clearing each. A
+move and a new arrival never touch the same bit, because a chunk that maps to
+the bit of the base is outside the window. The moves are added to the peer's
+pending credit return count, which gives up what the credit output register
+loads in the same cycle, so no move is lost while the credit output is held.
+The count stays at or below ``CHUNKS_PER_PEER`` as long as every sender keeps
+to its credits. The moves count as credits whatever the scatter progress, and
+the 16 receive buffers limit how much is held in staging.
+
+The receive lane's ready is a register, set from the state after the edge.
+Between chunks it is low while no receive buffer is free, whether the next
+chunk will be accepted or dropped. A buffer freed at an edge can be allocated
+in the next cycle. Gather data whose tag carries another
+operation number, or that arrives before the first start, is taken and dropped,
+and a sticky flag records it.
+
+The credit, window and reorder rules are checked in two Murphi models before
+the RTL of ``tx_packer``, ``rx_stager`` and ``rx_window`` is written. The rules
+in this section include those that the check confirmed or needed. The models,
+what they leave out and their counterexamples are described in the Protocol
+model check.
+
+Tables
+------
+
+Each table holds four 64-bit words for every peer, addressed as {peer[5:0],
+field[1:0]}: send base (48 bits), receive base (48 bits), stride (32 bits) and
+length (32 bits), all in bytes. One table fills a 256 x 64 macro. The walker
+reads the active table and APB reads and writes the other one, the shadow
+table. You load the shadow table and then swap the two with ``CTRL.SWAP``,
+which is accepted only while no operation is active.
+
+Slice
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``slice_port_regs``
+     - Registers every slice input and output within a few microns of its pin
+   * - ``tx_gather``
+     - Buffer grants to the walker, gather work queue, gather lane into
+       staging
+   * - ``tx_packer``
+     - Per-peer send queues, credit counters, round-robin pick, staging to
+       transmit lane
+   * - ``rx_stager``
+     - Receive beats, window and duplicate check, buffer allocation, staging
+       writes
+   * - ``rx_window``
+     - Arrival bitmap of ``CHUNKS_PER_PEER`` bits per peer, window base,
+       credit return
+   * - ``rx_scatter``
+     - Scatter address requests to the walker, staging to host write lane
+   * - ``stage_xbar``
+     - Eight half-requesters on eight banks, bank arbiters, read data return
+   * - ``stage_bank`` (eight)
+     - Bank address and data register, BIST collar, SRAM wrapper, read data
+       register
+   * - ``slice_bist``
+     - BIST commands to the eight collars and fail bits back to the spine
+
+Spine
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``apb_bridge``
+     - APB slave in the ``apb_clk`` domain and the request and acknowledge
+       crossing into the core domain
+   * - ``csr``
+     - Control, status, BIST and error registers and the table window
+   * - ``table_store``
+     - The two table SRAMs with their BIST collars
+   * - ``walker``
+     - Four per-slice gather walkers and the scatter address service, sharing
+       one table port and one multiplier
+   * - ``rx_steer``
+     - Four-by-four receive crossbar, lane lock and ready for each slice
+   * - ``lane_pipes``
+     - Registered gather, transmit and host write lanes between the pins and
+       the slices, gather request arbiter and credit router
+   * - ``mbist_ctrl``
+     - March C- controller for all 34 SRAMs and their fail bits
+   * - ``reset_sync``, ``sync_cell``, ``clock_gate``
+     - Wrappers around the reset synchronizers, two-flop synchronizers and ICG
+       cells
+
+A walker per slice keeps a slice that has no free buffer from stalling the
+other three. Each walker visits its 16 peers in rounds and issues up to four
+chunks per peer on each visit.
+
+Sizes and margins
+=================
+
+The figures in this section are estimates of the plan. The runs that measure
+them are listed in section Sign-off.
+
+Throughput
+----------
+
+Each slice must carry one 128-bit beat per direction every 1.33 cycles, which
+is 0.75 beats a cycle. Across four slices this gives 4 × 128 bits × 0.75 ×
+1.0625 GHz = 408 Gb/s per direction. The workload run measures the cycles per
+1,000 beats on the slowest slice and direction, and 1,000 / 0.75 gives the
+limit of 1,333.
+
+Staging buffers
+---------------
+
+A slice moves 0.75 / 16 = 0.047 chunks a cycle in each direction. By Little's
+law the number of buffers in use is this rate times the time each buffer is
+held.
+
+A transmit buffer is held from the gather request until its last beat leaves,
+which is the gather read latency plus about 21 cycles to write 16 beats, about
+21 cycles to send them and some queueing. The 48 transmit buffers cover 48 /
+0.047 = 1,024 cycles. At the 800 cycles of gather read latency that the DMA
+engine may take, about 220 cycles remain for the rest.
+
+A receive buffer is held for about 100 cycles (staging writes, the scatter
+address and the read-back), so 0.047 × 100 = 4.7 buffers are in use on
+average. The 16 receive buffers cover 340 cycles, which absorbs host write
+stalls of about 240 cycles. The split is fixed, with buffers 0 to 47 for
+transmit and 48 to 63 for receive, so one direction can never starve the other.
+
+Window and round trip
+---------------------
+
+A slice sends 0.75 beats of 16 bytes a cycle, shared by its 16 peers, so each
+peer is served at 0.75 bytes a cycle. A window of 64 chunks of 256 bytes
+(16,384 bytes) lasts 16,384 / 0.75 = 21,800 cycles, or 20.6 us. A reserved
+credit is spent at gather issue, so the gather latency and the time in staging
+(about 1,000 cycles at the 800-cycle limit) come out of the window. The fabric
+round trip, from a chunk leaving to its credit returning, can therefore be
+about 20,800 cycles (19.6 us) before the rate drops.
+
+``CHUNKS_PER_PEER`` moves the slice's size more than any other parameter,
+because every peer keeps one arrival bit per chunk of its window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHUNKS_PER_PEER``
+     - Window
+     - Round trip at full rate
+     - Arrival bits per slice
+   * - 32
+     - 10,900 cycles (10.3 us)
+     - 9,900 cycles (9.3 us)
+     - 512
+   * - 64
+     - 21,800 cycles (20.6 us)
+     - 20,800 cycles (19.6 us)
+     - 1,024
+   * - 128
+     - 43,700 cycles (41.1 us)
+     - 42,700 cycles (40.2 us)
+     - 2,048
+
+Credit counts are 8 bits wide, so every value of the range fits.
+
+Staging banks
+-------------
+
+Staging holds 64 buffers of 32 words of 64 bits, which fills eight banks of
+256 words. Beat i of a buffer is words 2i (low half) and 2i+1 (high half).
+Word w of buffer b lies in bank (w + b) mod 8 at row 4b + floor(w / 8). A
+stream of beats therefore sweeps the banks two at a time, and two streams that
+collide once move on in different phases.
+
+The eight requesters are the low and high halves of four streams: gather write,
+transmit read, receive write and scatter read. At full rate the four streams
+make 4 × 0.75 × 2 = 6 half-word accesses a cycle against eight banks, which
+loads each bank to 75%. Each bank arbiter grants one half-requester a cycle in
+round-robin order and returns the grant in the same cycle, so a loser retries
+in the next cycle. The two halves of a stream run decoupled. Each carries its
+beat index, the leading half runs at most three beats ahead, and a four-entry
+buffer per half rejoins them. A read is issued only against free space in the
+stream's output buffer, so backpressure on a lane never loses returned data.
+
+A read without conflict returns its data four cycles after the request, within
+the limit of five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - C0
+     - The requester presents the request, the bank arbiter grants it, and the
+       bank register captures address and write data.
+   * - C1
+     - The bank register drives the SRAM pins through the BIST collar mux.
+   * - C2
+     - The SRAM read data (218 ps after the clock) is captured in the bank's
+       read data register.
+   * - C3
+     - The return mux loads the requester's data register.
+
+The grant loop spans the wire from the requester cluster to all eight banks,
+about 130 um or 90 ps at SS, which fits in one cycle. The collar muxes sit
+between the bank register and the SRAM pins, and the read data register is the
+first flop after ``rd_out``. The paths into and out of every macro are
+therefore one register stage long, which keeps the 40 ps of setup slack that
+they need in functional mode within reach. The read data path, for example,
+starts 218 ps after the clock and has about 650 ps left after setup and
+uncertainty.
+
+Walker load
+-----------
+
+A visit costs three table reads and one multiply, and a scatter address costs
+two reads and one multiply. The four slices together need 4 × 0.047 = 0.19
+chunks a cycle in each direction. With four chunks per visit this is 0.047
+visits and 0.19 scatter addresses a cycle, or 0.047 × 3 + 0.19 × 2 = 0.52
+table reads and 0.23 multiplies a cycle. The table port is about half busy and
+the three-stage multiplier about a quarter.
+
+Memory BIST
+-----------
+
+March C- makes ten operations on every address: one write, four elements of a
+read and a write, and one read. On 256 addresses this is 2,560 cycles. All 34
+SRAMs run at once from one broadcast, so a full pass takes 2,560 cycles plus
+the depth of the broadcast pipeline, about 2,600 cycles, against the limit of
+5,000. The bist run reports the figure (``bist_cycles``), and ``BIST_CYCLES``
+holds it for software.
+
+Clocks, resets and modes
+========================
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``apb_clk``
+     - ``test_se``
+     - ``test_mbist_mode``
+   * - ``func``
+     - 941 ps
+     - 10 ns
+     - 0
+     - 0
+   * - ``bist``
+     - 941 ps
+     - 10 ns
+     - 0
+     - 1
+   * - ``shift``
+     - 10 ns, in phase with ``apb_clk``
+     - 10 ns
+     - 1
+     - 0
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, with a 5%
+OCV derate. Every path that crosses between the two clocks carries a
+``set_max_delay`` of one core clock period (941 ps) with a written reason.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner from the NIC's clock block, about
+a die diagonal from the northeast slice. Top cells cannot sit over the slices,
+so the trunk runs in the margins and the middle channel to the spine centre,
+and an H-tree feeds the four slice clock pins. The limits of 600 ps of
+insertion delay to any flop or macro and 100 ps of skew across both levels are
+shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - Budget at SS
+   * - Clock port to each slice clock pin
+     - At most 250 ps
+   * - Slice clock pin to its registers and macros
+     - About 230 to 270 ps, written into the slice abstract with its FF values
+   * - Total insertion delay
+     - At most 600 ps (250 + 270 = 520 ps leaves 80 ps)
+   * - Spine leaves, the interface flops on each slice branch included
+     - Padded to the slice pin arrival plus the slice latency
+   * - Skew across both levels
+     - At most 100 ps
+
+Padding the spine leaves means that a path between a slice and the spine sees
+only the OCV of its own branches, not the whole slice tree. Skew and hold are
+checked flat at SS and FF.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous, and each has
+its own synchronizer that asserts at once and releases after two flops. Every
+other flop resets synchronously, because no ASAP7 scan flop has an asynchronous
+reset.
+
+In the core domain the synchronizer output passes two more flops to give
+``rst_port_n``, and one more flop to give ``rst_core_n``. While ``rst_port_n``
+is low, the registers behind every ready and valid output of a core port are
+cleared. ``rst_core_n`` resets all other core logic in the spine and, through
+each slice's ``rst_n`` and one more register, in the slices. On release the
+port registers stay clear while ``rst_core_n`` is low. No output is gated
+asynchronously, so an output changes only after a ``core_clk`` edge. Seen at the
+pins, no core port makes a handshake from the fourth ``core_clk`` edge after
+``core_rst_n`` falls, counting the first edge at which it is sampled low as the
+first, until at least four edges after ``core_rst_n`` rises.
+
+A core reset alone has these effects:
+
+* The operation is aborted on every peer, and ``STATUS.ACTIVE`` falls.
+* The engine knows no operation number until the next ``CTRL.START``. Until
+  then ``net_crin_ready`` stays low, and every received chunk and gather data
+  beat is taken and dropped, and counted.
+* The table contents are kept, the active table returns to table 0, and the
+  error counters return to 0.
+* A transmit chunk cut off by the reset never shows TLAST, and the MAC must
+  discard it.
+* An APB access to a register while the core is in reset ends with PSLVERR and
+  has no effect. After the reset the core side accepts a new request only once
+  it has seen the handshake idle. The APB side sees every core reset pulse
+  through its own synchronizer.
+
+A one-bit operation number cannot protect a restart, because late credits of
+the operation before the aborted one and messages of the aborted one can both
+be in flight when the resets come. A restart after a core reset therefore
+involves every engine of the all-to-all:
+
+* every engine is reset, and the MAC discards the chunks and credit messages
+  addressed to an engine while it is in reset,
+* the resets are released only when the fabric holds no chunk or credit message
+  sent before them,
+* no engine restarts before every engine has left reset, so that no grant is
+  discarded,
+* an engine restarts only after every gather read that it issued before the
+  reset has returned its data, which is then dropped.
+
+An APB reset alone resets the APB side of ``apb_bridge`` and nothing else. An
+access in progress is abandoned. The core side finishes any request it has
+already taken, and the APB side ignores the answer that arrives during or after
+its reset. While ``apb_rst_n`` is asserted ``apb_pready`` is low, so no access
+completes. Core state and traffic are not affected.
+
+After BIST you must reset the core and reload the tables, because March C-
+overwrites every SRAM.
+
+Memory BIST and scan
+====================
+
+Every SRAM has a collar that selects between its functional inputs and the
+BIST commands. ``test_mbist_mode`` is a static pin that selects the collar
+muxes. A synchronized copy of it holds every port's ready and valid low, stops
+the walker and stops credit returns. The controller in the spine runs March C-
+on all 34 SRAMs at once. It broadcasts one command a cycle through registered
+stages, every collar compares its own read data and keeps a sticky fail bit,
+and the fail bits can be read over APB. BIST is started over APB and only while
+the engine is idle. The BIST map and the procedure are given in the Interface,
+section Memory BIST.
+
+The project models the SRAM with plain writes for simulation and sign-off.
+The kit's model ORs the write data into the old word, which would fail March C-
+and corrupt the second chunk written into a buffer.
+
+Full scan uses SDFH flops in 12 chains per slice and 8 in the spine, with
+chain lengths within 10% inside each level. The APB-domain flops head spine
+chain 0, followed by a lockup latch and then core-domain flops. Clock gates are
+ICG cells with their SE input tied to ``test_se``. The RTL has the scan ports
+with ``test_so`` driven 0, and the chains are stitched in the layout flow. The
+scan port map is given in the Interface, section Scan.
+
+Floorplan
+=========
+
+.. code-block:: text
+
+                   north: host_gq_, host_gd_, host_wr_
+        +------------------+-----------+------------------+
+        | u_slice0 (MY)    | tables    | u_slice1 (R0)    |
+        | banks     pins > | walker    | < pins     banks |
+        |                  | CSR, BIST |                  |
+        +------------------+ lanes and +------------------+  channel <= 10 um
+        | u_slice2 (MY)    | clock     | u_slice3 (R0)    |
+        | banks     pins > | centre    | < pins     banks |
+        |                  | rx_steer  |                  |
+        +------------------+-----------+------------------+
+   core_clk          south: net_tx_, net_rx_, net_cr*
+
+The four slices sit in mirrored pairs either side of a vertical spine, and the
+west slices are flipped (MY), so every slice has its pins on the edge that
+faces the spine. Plain channels between slices are at most 10 um wide.
+
+Outlines
+--------
+
+The slice is a tall 2:3 rectangle at 53% utilization, counted as standard
+cells and SRAMs over the core area. Its first estimate takes 27,000 cells at an
+average of about 0.175 um² (4,700 um²) and eight SRAMs of 702 um² (5,620 um²),
+10,300 um² in all. At 53% this needs 19,500 um², which is about 114 x 171 um.
+The outline is fixed at RTL freeze from the synthesized area.
+
+The die is about 290 x 355 um. Across, two slices of 114 um and a spine of
+about 50 um make 278 um, and the rest is edge margin for the pins. Down, two
+slices of 171 um and the 10 um channel make 352 um.
+
+Slice layout
+------------
+
+The eight banks form a block of two rows. In each row two pairs of SRAMs face
+each other across a 10 um pin channel, and the pairs stand back to back, so a
+row is 4 × 16.72 + 2 × 10 + 2.2 = 89 um wide. Two rows of 42 um with a 46 um
+escape gap between them make the block 130 um tall. It stands
+against the edge away from the spine and is centred vertically. The requester
+and arbiter cluster sits at the mouth of the escape gap, about 130 um of route
+from the farthest bank register. The port registers line the spine-facing
+edge, and the other units fill the bands above and below the bank block.
+
+Slices route on M1 to M5 and have their power pins on M5. All 945 signal pins
+sit on the spine-facing edge on M4, grouped from north to south as below,
+with the clock pin at the middle of the edge. On the 171 um edge at the 48 nm
+M4 pitch the pins use about 27% of the tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (north to south)
+     - Ports
+     - Pins
+   * - Host
+     - Gather lane, host write lane
+     - 318
+   * - Control
+     - Reset, buffer grant, credit mask, debit acknowledge, gather work,
+       scatter request and response, peer configuration, operation, status,
+       credit in and out
+     - 247
+   * - BIST and test
+     - ``mb_*``, ``test_*``
+     - 47
+   * - Network
+     - Transmit lane, receive lane
+     - 332
+   * - Clock
+     - ``core_clk``, at the middle of the edge
+     - 1
+
+Spine layout
+------------
+
+The spine is about 50 um wide. Its mid-line carries the north-south lane
+crossings (about 1,400 nets) and the clock centre. The two table SRAMs, the
+walker, the CSRs and the BIST controller therefore sit in its north quarter,
+near the host request pins, and the receive steering sits in its south quarter,
+near the network pins.
+
+Top pins
+--------
+
+Host interfaces sit on the north edge, the network on the south edge, and APB
+and test on the west edge, with APB in its north half. ``core_clk`` enters at
+the southwest corner. The counts below are taken from the port tables of the
+Interface. Even on one layer at the 64 nm M7 pitch, the 290 um north and south
+edges have about 4,500 tracks each, so the pins use about 30% of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``host_gq_*`` (64), ``host_gd_*`` (560), ``host_wr_*`` (712)
+     - 1,336
+   * - South
+     - ``net_tx_*`` (664), ``net_rx_*`` (668), ``net_crin_*`` (17),
+       ``net_crout_*`` (17)
+     - 1,366
+   * - West
+     - Clocks and resets (4), APB (81), test (114)
+     - 199
+
+Power
+-----
+
+The top routes to M7, so it can cross the slices on M6 and M7. Its grid is M6
+and M7 straps fed where they cross an assumed NIC M8 grid with a 40 um pitch.
+Static IR drop is limited to 3% per rail. Because the drops of the two levels
+add, the specification's limits give 1% to the slice and 2% to the top (7 mV
+and 14 mV at the TT supply of 0.7 V). Each macro is taken at 1.5 mW at full
+rate. The SRAM Liberty view charges 1.345 pJ on each clock edge, which is
+2 × 1.345 pJ × 1.0625 GHz = 2.9 mW, so a drop analysis from the Liberty view
+errs on the safe side.
+
+Cell mix
+--------
+
+SLVT cells are limited to 28% of all cells.
+
+Timing budgets
+==============
+
+The budgets of the top ports are counted from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+     - Reason
+   * - ``host_*``
+     - 380 ps
+     - The DMA engine is adjacent.
+   * - ``net_*``
+     - 470 ps, with 10 fF of output load
+     - The MAC is across the die.
+   * - ``apb_p*``
+     - 4 ns of the 10 ns period
+     -
+   * - ``test_si*``, ``test_so*`` (``shift`` only)
+     - 4 ns of the 10 ns shift period
+     -
+
+Other outputs drive 5 fF, and every input is driven by a
+``BUFx2_ASAP7_75t_R``.
+
+Every slice port is registered at its pin, so the top keeps most of the period
+for the wire between a spine flop and the slice pin, which can be 200 um long.
+The slice constraints give every slice input an input delay of 75% of the
+period (706 ps) and every slice output an output delay of 75% (706 ps), both
+counted from the mean clock arrival at the slice's registers. The slice thus
+keeps 235 ps from its pin to the port register's D input, including setup and
+uncertainty, and 235 ps from the port register's clock to its pin. The top
+has 706 ps for clock to output, the wire and the skew between the two levels.
+These budgets are estimates of the plan, and flat timing with extracted
+parasitics of both levels confirms them.
+
+Verification
+============
+
+The reference model (``model/``) gives, for a set of tables and operations,
+the traffic that the engine must produce at its ports: the chunks each peer
+sends with their headers and data, and the host writes that follow every
+received chunk. The testbench's checks rest on it. The testbench instantiates
+the whole design, so the slice is tested where it stands. Each run is selected
+with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Uniform all-to-all over all 64 peers, with the DMA model at 800 cycles
+       of gather read latency, a MAC model that keeps and asserts the slice
+       ready rule, and remote peers that deliver out of order and grant
+       credits. It prints ``FIGURE cycles_per_kbeat N``.
+   * - ``bist``
+     - BIST on all 34 SRAMs with status read over APB, printing
+       ``FIGURE bist_cycles N``, then BIST with live traffic offered, in
+       which no port makes a handshake
+   * - ``core_reset``
+     - Core reset alone in mid-traffic with gathers outstanding and credits in
+       flight, then a restart in which stale data, chunks and credits are
+       dropped. An access in the first cycle after the reset ends, and a short
+       core reset during an APB write of ``CTRL.START`` followed by a read-back.
+   * - ``apb_reset``
+     - APB reset alone in mid-traffic and in mid-access, and an access in the
+       first cycle after it ends
+   * - ``operations``
+     - Several operations back to back, peers that start at different times,
+       late credits of the previous operation and early credits banked
+   * - ``credits``
+     - One peer that returns no credits while the others run at full rate, a
+       peer with one credit left and chunk 0 delayed, and credit overflow
+   * - ``rx_errors``
+     - Duplicate, out-of-window and wrong-operation chunks, chunks before a
+       start, and two lanes with chunks for one slice
+   * - ``backpressure``
+     - Random backpressure on every output channel and gaps on every input
+   * - ``apb_regs``
+     - Every register, table load and read-back, and every PSLVERR case
+
+Three tests stand outside the sign-off bench. ``tests/unit/stage_xbar`` forces
+bank conflicts and lane backpressure on the staging crossbar.
+``tests/bist_fault`` gives one SRAM model a stuck bit, and BIST must flag
+exactly that SRAM. The protocol model check runs with ``make model``, outside
+CI.
+
+Sign-off
+========
+
+The sign-off command checks the testbench on RTL and netlists with coverage
+and mutants, equivalence, clock-domain crossings, timing and electrical rules
+in every mode and corner, layout, the power grid and IR drop, and DRC and LVS,
+against the specification's limits for the slice and the top. The project's
+own scripts measure the figures below. The measured values stand in the README,
+each with the run that made it, and a miss stands in the pending list with its
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured by
+   * - Flat timing across both levels, extracted parasitics, every mode
+     - No setup violation at SS, no hold violation at SS or FF
+     - Flat timing of both levels
+   * - Insertion delay and skew
+     - At most 600 ps in all, 250 ps to each slice pin, 100 ps of skew
+     - Clock check on flat timing
+   * - Utilization and outline
+     - 53% and 2:3 for the slice
+     - Floorplan check
+   * - SLVT share
+     - At most 28% of cells
+     - Cell count by threshold voltage
+   * - Scan chains
+     - 12 per slice, 8 in the spine, lengths within 10% in each level
+     - Scan chain check
+   * - SRAM path slack
+     - At least 40 ps of setup slack into every macro and from its read data
+       to the first flop, ``func`` mode
+     - SRAM path check on flat timing
+   * - Scan shift
+     - Every one of the 56 chains shifts a pattern through
+     - Scan shift simulation
+   * - Control outputs after reset
+     - No control output unknown
+     - Four-state simulation
+   * - ``cycles_per_kbeat``
+     - At most 1,333
+     - ``workload`` run
+   * - ``bist_cycles``
+     - Under 5,000
+     - ``bist`` run
