@@ -8,3 +8,8 @@ VIEWER ?= openroad
 SIGNOFF ?= signoff
 
 THREADS ?= 4
+
+# Synthesis
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_DIR ?= build/synth
+SYNTH_LEVELS ?= a2a_slice a2a_top
