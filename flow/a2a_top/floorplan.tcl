@@ -1,0 +1,226 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/a2a_top/settings.tcl
+
+# Read the netlist
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the die from the slice outline
+set slice [$db findMaster $slice_master]
+set slice_width [expr {double([$slice getWidth]) / $dbu}]
+set slice_height [expr {double([$slice getHeight]) / $dbu}]
+set die_width [expr {2 * $edge_margin_x + 2 * $slice_width + $spine_width}]
+set die_height [expr {2 * $edge_margin_y + 2 * $slice_height + $slice_channel}]
+puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um" $slice_width $slice_height $die_width $die_height]
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]" \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the slices in mirrored pairs either side of the spine
+set spine_left [expr {$edge_margin_x + $slice_width}]
+set spine_right [expr {$spine_left + $spine_width}]
+foreach {name place} $slice_places {
+  lassign $place side half orient
+  set x [expr {$side eq "west" ? $edge_margin_x : $spine_right}]
+  set y [expr {$half eq "south" ? $edge_margin_y : $edge_margin_y + $slice_height + $slice_channel}]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
+    error "floorplan: $name is not an instance of $slice_master"
+  }
+  place_macro -macro_name $name -location "$x $y" -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orient]
+}
+
+# Find the table SRAMs
+set table_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend table_names [$inst getName]
+  }
+}
+if {[llength $table_names] != 2} {
+  error "floorplan: expected 2 instances of $sram_master, found [llength $table_names]"
+}
+
+# Stack the tables on the spine's centre line at its north end
+# Both face west, where their collars sit, and leave the rest of the spine's width to the host
+# lanes of the north slices.
+set sram [$db findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set x [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / 0.054) * 0.054}]
+set y [expr {$die_height - $edge_margin_y - $sram_height}]
+foreach name [lsort -dictionary $table_names] {
+  set y [expr {floor($y / 2.16) * 2.16}]
+  place_macro -macro_name $name -location "$x $y" -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "floorplan: %s at %.3f %.3f R0" $name $x $y]
+  set y [expr {$y - $sram_gap - $sram_height}]
+}
+set tables_bottom [expr {$y + $sram_height + $sram_gap}]
+
+# Cut rows around the macros and add taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# Keep the placer out of the east margin and the channel between the slices
+# The north and south margins hold the port registers under the host and network pins, and the
+# west margin those of APB and test. The blockages are soft, so that the clock trunk and repair
+# buffers can still use the east margin and the channel.
+set slice_top [expr {$edge_margin_y + 2 * $slice_height + $slice_channel}]
+set channel_bottom [expr {$edge_margin_y + $slice_height}]
+foreach box [list \
+  "[expr {$die_width - $edge_margin_x}] $edge_margin_y $die_width $slice_top" \
+  "$edge_margin_x $channel_bottom $spine_left [expr {$channel_bottom + $slice_channel}]" \
+  "$spine_right $channel_bottom [expr {$die_width - $edge_margin_x}] [expr {$channel_bottom + $slice_channel}]"] {
+  create_blockage -region $box -soft
+}
+
+# Keep the spine units at the ends of the spine
+# Synthesis keeps the unit's name on registers only, so the registers anchor each unit and its
+# logic follows them. Each region spans at least a quarter of the die, and more where the unit's
+# registers and their logic need it at the placement density.
+proc unit_registers {patterns} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+          set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+    }
+  }
+  return [list $members $area]
+}
+
+proc spine_region {name box members} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s from %.1f to %.1f um holds %d registers" $name $y1 $y2 [llength $members]]
+}
+
+set quarter [expr {$die_height / 4}]
+lassign [unit_registers $north_units] members area
+set table_rows [expr {$die_height - $edge_margin_y - $tables_bottom}]
+set height [expr {max($quarter, $table_rows + (1 + $logic_per_register) * $area / $place_density / $spine_width)}]
+spine_region spine_north "$spine_left [expr {$die_height - $height}] $spine_right [expr {$die_height - 1.08}]" $members
+lassign [unit_registers $south_units] members area
+set height [expr {max($quarter, (1 + $logic_per_register) * $area / $place_density / $spine_width)}]
+spine_region spine_south "$spine_left 1.08 $spine_right $height" $members
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the spine grid and the M6 and M7 mesh over the slices
+# M7 straps every 20 um meet each strap of an M8 grid at a 40 um pitch, which feeds the mesh.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset [expr {$m5_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset [expr {$m6_pitch / 2}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr {$m7_pitch / 2}] -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the M6 to M7 cuts apart, since the default via arrays break the V6 spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
+
+# Join the slices' M5 supply pins from M6
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
+  -halo "$slice_halo $slice_halo $slice_halo $slice_halo"
+add_pdn_connect -grid slices -layers {M5 M6}
+
+# Reach the table SRAMs' supply pins from M5
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells $sram_master \
+  -halo "$sram_halo $sram_halo $sram_halo $sram_halo"
+add_pdn_connect -grid tables -layers {M4 M5}
+pdngen
+
+# List the feed points where the M7 straps meet the assumed M8 straps
+# The M8 straps are taken to alternate between VDD and VSS, each net at the feed pitch.
+set lines [list "# Generated by the top floorplan ([file tail [info script]]); do not edit." \
+  "# net, layer, x and y in um of each point where an M8 strap at a $feed_pitch um pitch meets an M7 strap"]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set offset [expr {$net_name eq "VDD" ? $feed_pitch / 4 : 3 * $feed_pitch / 4}]
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      dict set columns [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] 1
+    }
+  }
+  foreach x [lsort -real [dict keys $columns]] {
+    for {set y $offset} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
+      lappend lines [format "%s M7 %.3f %.3f" $net_name $x $y]
+    }
+  }
+}
+set file [open $results_dir/supply_feeds.txt w]
+puts $file [join $lines \n]
+close $file
+puts "floorplan: [expr {[llength $lines] - 2}] supply feed points"
+
+# Place the pins by side, the clock at the southwest corner
+set clock_y [expr {$edge_margin_y + 2.0}]
+place_pin -pin_name $clock_port -layer [lindex $horizontal_pin_layers end] -location "0 $clock_y" -force_to_die_boundary
+foreach {side patterns} $pin_sides {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $side:*
+  puts "floorplan: [llength $names] pins on the $side edge"
+}
+place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+
+# Swap the flops for scan flops
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Save the floorplan
+write_db $results_dir/1_floorplan.odb
+write_def $results_dir/1_floorplan.def
+puts "floorplan: done"
