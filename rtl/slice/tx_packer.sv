@@ -136,6 +136,9 @@ module tx_packer
   assign ci_bank = ci_valid && start_started && ci_op != start_op;
   assign ci_drop = ci_valid && !start_started;
 
+  // Check that no credit reaches the slice before its first start
+  assert property (@(posedge clk) disable iff (!rst_n) ci_valid |-> start_started);
+
   // Add credits and debits, saturating at the window
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin

@@ -389,7 +389,7 @@ module a2a_spine
     .rst_n              (rst_core_n),
     .port_clear         (port_clear),
     .hold               (mbist_mode),
-    .started            (started),
+    .op_start           (slice_op_start),
     .host_gq_valid      (host_gq_valid),
     .host_gq_ready      (host_gq_ready),
     .host_gq_addr       (host_gq_addr),

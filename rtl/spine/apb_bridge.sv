@@ -163,6 +163,8 @@ module apb_bridge (
 
   // Toggle handshake, core side
   logic req_sync;
+  logic apb_up;
+  logic apb_down_seen;
   logic armed;
   logic pending;
   logic take;
@@ -173,18 +175,40 @@ module apb_bridge (
     .data_out (req_sync)
   );
 
-  // Accept a request only after the handshake was seen idle since the core reset
+  sync_cell u_up_sync (
+    .clk      (core_clk),
+    .data_in  (core_up),
+    .data_out (apb_up)
+  );
+
+  // Accept requests after a core reset only once the APB side has seen that reset and come back
+  // up, and the handshake is idle. A short reset can end here before the APB side sees it, and a
+  // request issued in that gap ends with PSLVERR there, so it must never be taken. The APB side's
+  // copy of the reset can't rise between the reset's assertion and two APB cycles after its
+  // release, so a low copy seen from the first reset cycle on belongs to this reset. It is
+  // collected through the reset too, because with a slow core clock the copy can be up again
+  // before this side leaves reset.
+  logic rst_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_q <= rst_n;
+  end
+
   assign take = armed && !pending && (req_sync != ack_toggle);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      apb_down_seen <= (apb_down_seen && !rst_q) || !apb_up;
       armed <= 1'b0;
       pending <= 1'b0;
       ack_toggle <= 1'b0;
       req_valid <= 1'b0;
     end else begin
       req_valid <= take;
-      if (req_sync == ack_toggle) begin
+      if (!apb_up) begin
+        apb_down_seen <= 1'b1;
+      end
+      if (apb_down_seen && apb_up && (req_sync == ack_toggle)) begin
         armed <= 1'b1;
       end
       if (take) begin

@@ -8,7 +8,7 @@ module lane_pipes
   input  logic                                  rst_n,
   input  logic                                  port_clear,
   input  logic                                  hold,
-  input  logic                                  started,
+  input  logic                                  op_start,
 
   // Host gather requests
   output logic                                  host_gq_valid,
@@ -242,7 +242,11 @@ module lane_pipes
     .out_data  ({host_gq_addr, host_gq_beats, host_gq_tag})
   );
 
-  // Take credit messages only once an operation number is known
+  // Take credit messages only once the slices have been sent an operation start
+  // The start pulse passes one register (the slice pin) and a credit passes five from the start
+  // (open, ready, input, router and slice pin), so a slice takes its start four cycles before the
+  // first credit can reach it.
+  logic                crin_open;
   logic                crin_valid_q;
   logic [PEER_W-1:0]   crin_peer_q;
   logic [CREDIT_W-1:0] crin_count_q;
@@ -252,10 +256,18 @@ module lane_pipes
   assign crin_take = net_crin_valid && net_crin_ready;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crin_open <= 1'b0;
+    end else if (op_start) begin
+      crin_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (port_clear) begin
       net_crin_ready <= 1'b0;
     end else begin
-      net_crin_ready <= started && !hold;
+      net_crin_ready <= crin_open && !hold;
     end
   end
 

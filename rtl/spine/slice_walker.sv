@@ -14,6 +14,7 @@ module slice_walker
 
   // Operation start
   input  logic                      init,
+  input  logic                      start,
   input  logic                      init_valid,
   input  logic [LPEER_W-1:0]        init_peer,
   input  logic                      init_more,
@@ -157,13 +158,15 @@ module slice_walker
   assign job_chunk = cand_chunk;
   assign job_buf = hold_buf;
 
+  // Hold every peer from the start pulse until the slice acknowledges it for that peer. The last
+  // operation ends with every mask bit set, and the mask that reflects the zeroed counters comes
+  // with the acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending <= '1;
       more <= '0;
       pointer <= '0;
     end else if (init) begin
-      pending <= '0;
       more <= '0;
       pointer <= '0;
     end else begin
@@ -173,6 +176,9 @@ module slice_walker
       end
       if (dk_valid_q) begin
         pending[dk_peer_q] <= 1'b0;
+      end
+      if (start) begin
+        pending <= '1;
       end
       if (init_valid) begin
         more[init_peer] <= init_more;

@@ -426,6 +426,7 @@ module walker
       .hold       (mbist_mode),
       .op         (op_id),
       .init       (start_valid),
+      .start      (op_start),
       .init_valid (pc_valid[s]),
       .init_peer  (pc_peer),
       .init_more  (pc_more),

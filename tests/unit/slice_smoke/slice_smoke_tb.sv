@@ -513,12 +513,13 @@ module slice_smoke_tb;
     rst_n <= 1'b1;
     idle(8);
 
+    // The spine holds credit messages until it has sent the start, and the slice asserts that
+    // none arrives earlier, so none is sent here.
     $display("slice_smoke: traffic before the first start is dropped");
-    send_credit(0, 1, 1'b0);
     send_gather(5, 1, 1'b0);
     send_receive(RX_PEER, 0, 1, 1'b1);
     idle(10);
-    check_count("credit drops before start", int'(st_cr_drops), 1);
+    check_count("credit drops before start", int'(st_cr_drops), 0);
     check_flag("stale gather flag", st_gd_stale, 1'b1);
     check_count("chunk drops before start", int'(st_drops), 1);
     check_count("credit messages before start", co_peer_log.size(), 0);

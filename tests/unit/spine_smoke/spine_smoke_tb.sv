@@ -11,7 +11,9 @@ module spine_smoke_tb;
   logic core_clk = 1'b0;
   logic apb_clk = 1'b0;
 
-  always #470 core_clk = !core_clk;
+  int core_half_period = 470;
+
+  always #(core_half_period) core_clk = !core_clk;
   always #5000 apb_clk = !apb_clk;
 
   // Pins
@@ -241,6 +243,7 @@ module spine_smoke_tb;
   );
 
   int errors = 0;
+  int refused;
 
   // Judge the outputs only once reset has acted
   logic reset_seen = 1'b0;
@@ -264,23 +267,46 @@ module spine_smoke_tb;
     return int'((length[peer] + 32'd255) >> 8);
   endfunction
 
-  // Model slices that grant buffers, hold every credit and acknowledge each debit a cycle later
+  // Model slices that grant buffers, hold every credit, acknowledge each debit a cycle later and
+  // acknowledge a start for every peer in cycles without a debit. The start acknowledges begin
+  // later than the walker's own settle time, so a walker that does not wait for them is caught.
+  localparam int START_ACK_DELAY = 40;
+
   int gw_count [NS];
   int pc_count [NS];
   int op_start_count = 0;
+  int start_wait [NS];
+  logic [NS-1:0][PEERS_PER_SLICE-1:0] start_ack;
 
   always_ff @(posedge core_clk) begin
     if (!slice_rst_n) begin
       bg_valid <= '0;
       dk_valid <= '0;
+      start_ack <= '0;
       for (int s = 0; s < NS; s++) begin
         bg_buf[s] <= '0;
+        start_wait[s] <= 0;
       end
     end else begin
       bg_valid <= '1;
       for (int s = 0; s < NS; s++) begin
         dk_valid[s] <= gw_valid[s];
         dk_peer[s] <= gw_peer[s];
+        if (start_wait[s] != 0) begin
+          start_wait[s] <= start_wait[s] - 1;
+        end else if (!gw_valid[s] && start_ack[s] != '0) begin
+          for (int p = PEERS_PER_SLICE - 1; p >= 0; p--) begin
+            if (start_ack[s][p]) begin
+              dk_peer[s] <= LPEER_W'(p);
+            end
+          end
+          dk_valid[s] <= 1'b1;
+          start_ack[s] <= start_ack[s] & (start_ack[s] - 1'b1);
+        end
+        if (op_start) begin
+          start_ack[s] <= '1;
+          start_wait[s] <= START_ACK_DELAY;
+        end
         if (bg_valid[s] && bg_ready[s]) begin
           bg_buf[s] <= (bg_buf[s] == 6'd47) ? 6'd0 : bg_buf[s] + 6'd1;
         end
@@ -295,6 +321,10 @@ module spine_smoke_tb;
         int peer;
         int last_beats;
         peer = 16 * s + int'(gw_peer[s]);
+        if (start_ack[s][gw_peer[s]]) begin
+          $error("slice %0d: gather work for peer %0d before its start acknowledge", s, peer);
+          errors++;
+        end
         last_beats = int'(length[peer][7:4]);
         gw_count[s]++;
         if (int'(gw_chunk[s]) >= chunks_of(peer)) begin
@@ -323,6 +353,24 @@ module spine_smoke_tb;
     end
     if (op_start) begin
       op_start_count++;
+    end
+  end
+
+  // Check that the credit input stays closed until a start has been sent to the slices
+  logic start_sent;
+
+  always @(posedge core_clk) begin
+    if (slice_rst_n !== 1'b1) begin
+      start_sent <= 1'b0;
+    end else if (op_start) begin
+      start_sent <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk iff checking) begin
+    if (net_crin_ready && !start_sent) begin
+      $error("net_crin_ready high before a start reached the slices");
+      errors++;
     end
   end
 
@@ -718,6 +766,39 @@ module spine_smoke_tb;
     apb_check(12'h008, 32'h0000_0081, 32'h0000_0000);
     apb_check(12'h000, 32'hFFFF_FFFF, 32'hA2A0_0100);
 
+    // Sweep the reset across the write, which must never start an operation after the reset
+    $display("spine_smoke: short core resets across a write of START, 1 ns steps over three APB cycles");
+    refused = 0;
+    for (int offset = 0; offset < 30; offset++) begin
+      logic [31:0] status;
+      logic error;
+      fork
+        apb_access(1'b1, 12'h004, 32'h3, status, error);
+        begin
+          @(posedge apb_clk);
+          #(offset * 1000);
+          core_rst_n = 1'b0;
+          #3000;
+          core_rst_n = 1'b1;
+        end
+      join
+      refused += int'(error);
+      repeat (6) @(posedge apb_clk);
+      apb_read(12'h008, status, 1'b0);
+      if ((status & 32'h0000_0081) != 32'd0) begin
+        $error("STATUS %h after a START write with a core reset %0d ns into it, PSLVERR %0d", status, offset, error);
+        errors++;
+      end
+
+      // Read once more so that the next START raises the request toggle from 0, as after a reset
+      apb_check(12'h000, 32'hFFFF_FFFF, 32'hA2A0_0100);
+    end
+    $display("spine_smoke: %0d of 30 START writes across a core reset ended with PSLVERR", refused);
+    if (refused == 0) begin
+      $error("no START write across a core reset ended with PSLVERR");
+      errors++;
+    end
+
     apb_write(12'h040, 32'h55, 1'b0);
 
     $display("spine_smoke: APB reset during a read");
@@ -740,6 +821,26 @@ module spine_smoke_tb;
     repeat (4) @(posedge apb_clk);
     apb_check(12'h000, 32'hFFFF_FFFF, 32'hA2A0_0100);
     apb_check(12'h040, 32'hFFFF_FFFF, 32'h55);
+
+    // Slow the core clock to the APB clock's period, where the core side leaves a reset only after
+    // the APB side has come back up
+    $display("spine_smoke: core reset with core_clk at 10 ns");
+    core_half_period = 5000;
+    repeat (4) @(posedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    core_rst_n = 1'b1;
+    repeat (12) @(posedge apb_clk);
+    fork
+      apb_check(12'h000, 32'hFFFF_FFFF, 32'hA2A0_0100);
+      begin
+        repeat (300) @(posedge apb_clk);
+        $error("APB read after a core reset at the slow core clock never ended");
+        errors++;
+      end
+    join_any
+    disable fork;
+    core_half_period = 470;
 
     if (errors == 0) begin
       $display("SPINE SMOKE PASS");
