@@ -13,3 +13,8 @@ THREADS ?= 4
 SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_DIR ?= build/synth
 SYNTH_LEVELS ?= a2a_slice a2a_top
+
+# Simulation run: $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS,LIBRARY_FILES)
+SIM_THREADS ?= 3
+sim_run = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+  -f $(1) $(addprefix -v ,$(5)) --top $(2) --seed $(3) $(4)
