@@ -58,9 +58,8 @@ bench-sim: bench-filelist
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim/$$run.log; \
-	  $(SIM) sim --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --timescale 1ns/1ps \
-	    -f $(BENCH_DIR)/files.f -v $(BENCH_CELLS) --top a2a_tb --seed 1 \
-	    +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(call sim_run,$(BENCH_DIR)/files.f,a2a_tb,1,+test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_CELLS)) \
+	    > $$log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \

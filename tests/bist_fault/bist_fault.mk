@@ -13,8 +13,7 @@ BIST_FAULT_SEED ?= 3
 BIST_FAULT_BANK := a2a_tb.dut.u_slice1.u_stage.gen_bank[3].u_bank.u_sram.u_macro
 BIST_FAULT_TABLE := a2a_tb.dut.u_spine.u_table_store.g_table[1].u_collar.u_sram.u_macro
 
-BIST_FAULT_SIM = $(SIM) sim --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) --timescale 1ns/1ps \
-                 -f $(BENCH_DIR)/files.f -v $(BENCH_CELLS) --top a2a_tb --seed $(BIST_FAULT_SEED) +test=bist
+BIST_FAULT_SIM = $(call sim_run,$(BENCH_DIR)/files.f,a2a_tb,$(BIST_FAULT_SEED),+test=bist,$(BENCH_CELLS))
 
 .PHONY: bist-fault
 
