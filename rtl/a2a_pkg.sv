@@ -6,7 +6,7 @@ package a2a_pkg;
   localparam int NUM_SLICES = 4;
   localparam int PEERS_PER_SLICE = 16;
   localparam int NUM_PEERS = NUM_SLICES * PEERS_PER_SLICE;
-  localparam int CHUNKS_PER_PEER = 64;
+  localparam int CHUNKS_PER_PEER = 32;
   localparam int BEATS_PER_CHUNK = 16;
 
   // Staging buffers

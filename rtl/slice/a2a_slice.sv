@@ -498,7 +498,7 @@ module a2a_slice
     .dk_valid      (core_dk_valid),
     .dk_peer       (core_dk_peer),
     .credits_full  (credits_full),
-    .cr_drops      (core_st_cr_drops),
+    .cr_overflows  (core_st_cr_drops),
     .cr_ovf        (core_st_cr_ovf)
   );
 

@@ -120,10 +120,8 @@ module rx_stager
         state <= CHECK;
       end else if (take && rx_tlast) begin
         state <= FIRST;
-      end else if (writing) begin
-        state <= WRITE;
-      end else if (dropping) begin
-        state <= DROP;
+      end else if (writing || dropping) begin
+        state <= writing ? WRITE : DROP;
       end
       if (take) begin
         beat_count <= rx_tlast ? '0 : beat_count + 1'b1;

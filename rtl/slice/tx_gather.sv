@@ -74,6 +74,7 @@ module tx_gather
   logic [TX_BUFFERS-1:0] done_hot;
   logic [TX_BUFFERS-1:0] append_hot;
   logic [TX_BUFFERS-1:0] release_hot;
+  logic [TX_BUFFERS-1:0] meta_hot;
 
   logic [LPEER_W-1:0]    meta_peer_store [TX_BUFFERS];
   logic [CHUNK_W-1:0]    meta_chunk_store [TX_BUFFERS];
@@ -84,6 +85,7 @@ module tx_gather
   logic                  grant_take;
   logic                  append_any;
   logic [BUF_W-1:0]      append_pick;
+  logic [LPEER_W-1:0]    append_peer_next;
 
   logic                  gd_current;
   logic                  gd_take;
@@ -209,14 +211,29 @@ module tx_gather
     end
   end
 
+  // Read the stores through one-hot selects, which never pass the last buffer
+  always_comb begin
+    append_peer_next = '0;
+    for (int b = 0; b < TX_BUFFERS; b++) begin
+      append_peer_next = append_peer_next | ({LPEER_W{append_hot[b]}} & meta_peer_store[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     append_buf <= append_pick;
-    append_peer <= meta_peer_store[append_pick];
+    append_peer <= append_peer_next;
   end
 
   // Read metadata for the transmit side
-  assign meta_chunk = meta_chunk_store[meta_buf];
-  assign meta_beats = meta_beats_store[meta_buf];
+  always_comb begin
+    meta_chunk = '0;
+    meta_beats = '0;
+    for (int b = 0; b < TX_BUFFERS; b++) begin
+      meta_hot[b] = meta_buf == BUF_W'(b);
+      meta_chunk = meta_chunk | ({CHUNK_W{meta_hot[b]}} & meta_chunk_store[b]);
+      meta_beats = meta_beats | ({BEATS_W{meta_hot[b]}} & meta_beats_store[b]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -63,7 +63,7 @@ module tx_packer
   output logic [LPEER_W-1:0]         dk_peer,
 
   output logic                       credits_full,
-  output logic [15:0]                cr_drops,
+  output logic [15:0]                cr_overflows,
   output logic                       cr_ovf
 );
 
@@ -79,11 +79,11 @@ module tx_packer
   logic                    start_started;
   logic                    ci_credit;
   logic                    ci_bank;
-  logic                    ci_drop;
   logic [CREDIT_W:0]       credit_sum [PEERS];
   logic [PEERS-1:0]        credit_over;
   logic [CREDIT_W:0]       bank_sum;
   logic                    bank_over;
+  logic                    overflow;
 
   logic                    debit_seen;
   logic [LPEER_W-1:0]      debit_seen_peer;
@@ -107,6 +107,7 @@ module tx_packer
   logic [LPEER_W-1:0]      sel_peer;
   logic [BUF_W-1:0]        sel_buf;
   logic                    sel_only;
+  logic [BUF_W-1:0]        sel_next;
   logic                    transfer;
 
   // Chunk being read out of staging
@@ -134,7 +135,6 @@ module tx_packer
   assign start_started = op_started || op_start;
   assign ci_credit = ci_valid && start_started && ci_op == start_op;
   assign ci_bank = ci_valid && start_started && ci_op != start_op;
-  assign ci_drop = ci_valid && !start_started;
 
   // Check that no credit reaches the slice before its first start
   assert property (@(posedge clk) disable iff (!rst_n) ci_valid |-> start_started);
@@ -185,18 +185,25 @@ module tx_packer
     end
   end
 
-  // Count dropped credit messages and overflows
+  // Count credit messages that overflowed. Only the peer of the message can go over, so one
+  // message counts at most once, and the count runs a cycle behind to keep it off the sum's path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= (credit_over != '0) || (ci_bank && bank_over);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || err_clear) begin
-      cr_drops <= '0;
+      cr_overflows <= '0;
       cr_ovf <= 1'b0;
-    end else begin
-      if (ci_drop && cr_drops != '1) begin
-        cr_drops <= cr_drops + 1'b1;
+    end else if (overflow) begin
+      if (cr_overflows != '1) begin
+        cr_overflows <= cr_overflows + 1'b1;
       end
-      if ((credit_over != '0) || (ci_bank && bank_over)) begin
-        cr_ovf <= 1'b1;
-      end
+      cr_ovf <= 1'b1;
     end
   end
 
@@ -282,10 +289,8 @@ module tx_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sel_valid <= 1'b0;
-    end else if (pick) begin
-      sel_valid <= 1'b1;
-    end else if (transfer) begin
-      sel_valid <= 1'b0;
+    end else begin
+      sel_valid <= pick || (sel_valid && !transfer);
     end
   end
 
@@ -331,6 +336,15 @@ module tx_packer
 
   // Keep the queues as lists linked through the buffers
   assign sel_only = sel_buf == tail[sel_peer];
+
+  // Read the link through a one-hot select, which never passes the last buffer
+  always_comb begin
+    sel_next = '0;
+    for (int b = 0; b < TX_BUFFERS; b++) begin
+      sel_next = sel_next | ({BUF_W{sel_buf == BUF_W'(b)}} & next_buf[b]);
+    end
+  end
+
   assign append_tail = tail[append_peer];
 
   always_ff @(posedge clk) begin
@@ -347,7 +361,7 @@ module tx_packer
         queued[p] <= 1'b1;
       end
       if (popping && !sel_only) begin
-        head[p] <= next_buf[sel_buf];
+        head[p] <= sel_next;
       end else if (appending && (!queued[p] || (popping && sel_only))) begin
         head[p] <= append_buf;
       end

@@ -103,11 +103,7 @@ module apb_bridge (
   // Clear the request toggle while the core is in reset, as its acknowledge is. An APB reset
   // leaves it alone, so the core never sees a toggle that was not a request.
   always_ff @(posedge apb_clk) begin
-    if (!core_up) begin
-      req_toggle <= 1'b0;
-    end else if (issue) begin
-      req_toggle <= !req_toggle;
-    end
+    req_toggle <= core_up && (req_toggle ^ issue);
   end
 
   always_ff @(posedge apb_clk) begin
@@ -153,11 +149,10 @@ module apb_bridge (
     end
   end
 
+  // Take the core's read data, or zero for an access refused during a core reset
   always_ff @(posedge apb_clk) begin
-    if (busy && core_up && handshake_idle) begin
-      apb_prdata <= core_rdata;
-    end else if (access && !busy && !core_up) begin
-      apb_prdata <= '0;
+    if ((busy && core_up && handshake_idle) || (access && !busy && !core_up)) begin
+      apb_prdata <= core_up ? core_rdata : '0;
     end
   end
 
@@ -211,10 +206,8 @@ module apb_bridge (
       if (apb_down_seen && apb_up && (req_sync == ack_toggle)) begin
         armed <= 1'b1;
       end
-      if (take) begin
-        pending <= 1'b1;
-      end else if (pending && rsp_valid) begin
-        pending <= 1'b0;
+      pending <= take || (pending && !rsp_valid);
+      if (pending && rsp_valid) begin
         ack_toggle <= !ack_toggle;
       end
     end

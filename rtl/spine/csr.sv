@@ -135,6 +135,12 @@ module csr
     if (cmd_start && (active || bist_busy || mbist_mode)) begin
       ctrl_error = 1'b1;
     end
+
+    // Refuse a start that repeats the last operation number. The banks of the slices hold only
+    // credits of the other number, so two starts with one number could lose a peer's grant.
+    if (cmd_start && started && (cmd_op == current_op)) begin
+      ctrl_error = 1'b1;
+    end
     if (cmd_swap && (active || bist_busy)) begin
       ctrl_error = 1'b1;
     end

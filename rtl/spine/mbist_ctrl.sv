@@ -65,9 +65,6 @@ module mbist_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      element <= '0;
-      phase <= 1'b0;
-      count <= '0;
       drain <= '0;
       busy <= 1'b0;
       done <= 1'b0;
@@ -87,24 +84,11 @@ module mbist_ctrl
         end
         CLEAR: begin
           state <= MARCH;
-          element <= '0;
-          phase <= 1'b0;
-          count <= '0;
         end
         MARCH: begin
-          if (two_ops && !phase) begin
-            phase <= 1'b1;
-          end else begin
-            phase <= 1'b0;
-            count <= count + 8'd1;
-            if (last_op) begin
-              if (element == 3'd5) begin
-                state <= DRAIN;
-                drain <= '0;
-              end else begin
-                element <= element + 3'd1;
-              end
-            end
+          if (last_op && element == 3'd5) begin
+            state <= DRAIN;
+            drain <= '0;
           end
         end
         DRAIN: begin
@@ -119,6 +103,23 @@ module mbist_ctrl
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Step the address and the element
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == CLEAR) begin
+      element <= '0;
+      phase <= 1'b0;
+      count <= '0;
+    end else if (state == MARCH) begin
+      phase <= two_ops && !phase;
+      if (!two_ops || phase) begin
+        count <= count + 8'd1;
+        if (last_op && element != 3'd5) begin
+          element <= element + 3'd1;
+        end
+      end
     end
   end
 

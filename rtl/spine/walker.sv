@@ -98,8 +98,10 @@ module walker
   } seq_t;
 
   seq_t              seq_state;
+  seq_t              seq_next;
   logic [PEER_W-1:0] length_peer;
   logic [3:0]        settle;
+  logic [3:0]        settle_next;
   logic              walk_run;
   logic              length_read;
   logic              length_done;
@@ -107,6 +109,37 @@ module walker
 
   assign length_read = (seq_state == SEQ_READ) && !job_active;
   assign walk_run = (seq_state == SEQ_WALK) && !mbist_mode;
+
+  // Step the sequence
+  always_comb begin
+    seq_next = seq_state;
+    settle_next = settle;
+    if (start_valid) begin
+      seq_next = SEQ_READ;
+    end else begin
+      case (seq_state)
+        SEQ_READ: begin
+          if (length_read && length_peer == PEER_W'(NUM_PEERS - 1)) begin
+            seq_next = SEQ_RETURN;
+          end
+        end
+        SEQ_RETURN: begin
+          if (length_done) begin
+            seq_next = SEQ_SETTLE;
+            settle_next = '0;
+          end
+        end
+        SEQ_SETTLE: begin
+          settle_next = settle + 1'b1;
+          if (settle == 4'd15) begin
+            seq_next = SEQ_WALK;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,35 +150,13 @@ module walker
       op_start <= 1'b0;
     end else begin
       op_start <= (seq_state == SEQ_SETTLE) && (settle == 4'd0);
+      seq_state <= seq_next;
+      settle <= settle_next;
       if (start_valid) begin
-        seq_state <= SEQ_READ;
         length_peer <= '0;
         op_id <= start_op;
-      end else begin
-        case (seq_state)
-          SEQ_READ: begin
-            if (length_read) begin
-              length_peer <= length_peer + 1'b1;
-              if (length_peer == PEER_W'(NUM_PEERS - 1)) begin
-                seq_state <= SEQ_RETURN;
-              end
-            end
-          end
-          SEQ_RETURN: begin
-            if (length_done) begin
-              seq_state <= SEQ_SETTLE;
-              settle <= '0;
-            end
-          end
-          SEQ_SETTLE: begin
-            settle <= settle + 1'b1;
-            if (settle == 4'd15) begin
-              seq_state <= SEQ_WALK;
-            end
-          end
-          default: begin
-          end
-        endcase
+      end else if (length_read) begin
+        length_peer <= length_peer + 1'b1;
       end
     end
   end

@@ -496,7 +496,18 @@ module slice_smoke_tb;
     check_flag("receive done of operation 0", st_rx_done, 1'b1);
     check_flag("transmit idle of operation 0", st_tx_idle, 1'b1);
     check_count("chunk drops of operation 0", int'(st_drops), 4);
-    check_count("credit drops of operation 0", int'(st_cr_drops), 0);
+    check_count("credit overflows of operation 0", int'(st_cr_drops), 1);
+
+    $display("slice_smoke: a bank overflow, then the error clear");
+    send_credit(0, CPP, 1'b1);
+    send_credit(0, 1, 1'b1);
+    idle(6);
+    check_count("credit overflows with the bank's", int'(st_cr_drops), 2);
+    check_flag("credit overflow flag of the bank", st_cr_ovf, 1'b1);
+    clear_errors();
+    idle(4);
+    check_count("credit overflows after clear", int'(st_cr_drops), 0);
+    check_flag("credit overflow flag after clear", st_cr_ovf, 1'b0);
   endtask
 
   // Directed sequence
@@ -519,14 +530,14 @@ module slice_smoke_tb;
     send_gather(5, 1, 1'b0);
     send_receive(RX_PEER, 0, 1, 1'b1);
     idle(10);
-    check_count("credit drops before start", int'(st_cr_drops), 0);
+    check_count("credit overflows before start", int'(st_cr_drops), 0);
     check_flag("stale gather flag", st_gd_stale, 1'b1);
     check_count("chunk drops before start", int'(st_drops), 1);
     check_count("credit messages before start", co_peer_log.size(), 0);
     check_count("transmit beats before start", tx_user_log.size(), 0);
     clear_errors();
     idle(4);
-    check_count("credit drops after clear", int'(st_cr_drops), 0);
+    check_count("credit overflows after the first clear", int'(st_cr_drops), 0);
     check_flag("stale gather flag after clear", st_gd_stale, 1'b0);
     check_count("chunk drops after clear", int'(st_drops), 0);
 
@@ -564,7 +575,7 @@ module slice_smoke_tb;
     idle(6);
     check_count("mask after credits", int'(cm_mask), 16'hFFFF);
     check_flag("credit overflow flag", st_cr_ovf, 1'b1);
-    check_count("credit drops after start", int'(st_cr_drops), 0);
+    check_count("credit overflows after start", int'(st_cr_drops), 1);
     check_flag("transmit idle with credits full", st_tx_idle, 1'b0);
 
     $display("slice_smoke: buffer grants and gather work");

@@ -244,6 +244,7 @@ module spine_smoke_tb;
 
   int errors = 0;
   int refused;
+  int starts_before;
 
   // Judge the outputs only once reset has acted
   logic reset_seen = 1'b0;
@@ -673,6 +674,15 @@ module spine_smoke_tb;
       errors++;
     end
 
+    $display("spine_smoke: a start with the number of the last operation is refused");
+    apb_write(12'h004, 32'h3, 1'b1);
+    apb_check(12'h008, 32'h0000_0083, 32'h0000_0082);
+    repeat (20) @(posedge core_clk);
+    if (op_start_count != 1) begin
+      $error("op_start seen %0d times after a refused start", op_start_count);
+      errors++;
+    end
+
     $display("spine_smoke: scatter address, credits and receive steering");
     @(posedge core_clk);
     sa_valid[0] <= 1'b1;
@@ -841,6 +851,25 @@ module spine_smoke_tb;
     join_any
     disable fork;
     core_half_period = 470;
+
+    // Reload the table, which BIST has overwritten, and start again with the number of the
+    // operation before the resets
+    $display("spine_smoke: a start after a core reset takes the last operation number again");
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      table_write(p, 0, {16'd0, send_base[p]});
+      table_write(p, 1, {16'd0, recv_base[p]});
+      table_write(p, 2, {32'd0, stride[p]});
+      table_write(p, 3, {32'd0, length[p]});
+    end
+    starts_before = op_start_count;
+    apb_write(12'h004, 32'h4, 1'b0);
+    apb_write(12'h004, 32'h3, 1'b0);
+    apb_check(12'h008, 32'h0000_0087, 32'h0000_0087);
+    wait_status(32'h0000_0001, 32'h0000_0000, 200);
+    if (op_start_count != starts_before + 1) begin
+      $error("op_start seen %0d times for one start after the resets", op_start_count - starts_before);
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("SPINE SMOKE PASS");
