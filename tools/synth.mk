@@ -1,5 +1,9 @@
 # Synthesis and equivalence targets
 
+ifndef SYNTH
+include tools/tools.mk
+endif
+
 SYNTH_RTL_COMMON = rtl/a2a_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 SYNTH_INPUTS_a2a_slice = $(SYNTH_RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)) \
   $(sort $(wildcard constraints/a2a_slice/*.sdc))
