@@ -9,6 +9,9 @@ PNR_LEVELS = a2a_slice a2a_top
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PNR_PICTURE_RESOLUTION_a2a_slice = 0.25
 PNR_PICTURE_RESOLUTION_a2a_top = 0.25
+# Small copy of each picture for the repository, under 150 KB
+PNR_SHRINK ?= convert
+PNR_SMALL_PICTURE_SIZE = 600x600
 
 # Inputs of each stage
 # Stage stamps hold the hash of these files, the thread count and the tool version, so that a
@@ -95,6 +98,8 @@ $(PNR_DIR)/%/2_place.png: $(PNR_DIR)/%/2_place.odb flow/common/picture.tcl
 	  $(VIEWER) -exit -no_init flow/common/picture.tcl > $(PNR_DIR)/$*/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$*/picture.log; exit 1; }
 	@echo "pnr: picture $@"
+	@$(PNR_SHRINK) $@ -resize $(PNR_SMALL_PICTURE_SIZE) -colors 32 $(@D)/$*_place_small.png
+	@echo "pnr: small picture $(@D)/$*_place_small.png, $$(stat -c %s $(@D)/$*_place_small.png) bytes"
 
 # Hold the placed designs to the floorplan and scan targets
 pnr-check: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/2_place.odb)

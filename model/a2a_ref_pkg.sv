@@ -10,6 +10,9 @@ package a2a_ref_pkg;
   localparam int WINDOW = CHUNKS_PER_PEER;
   localparam int COUNTER_MAX = 16'hffff;
 
+  // Cycles from a chunk's last gather beat until it must be in its peer's send queue
+  localparam int QUEUE_MARGIN = 64;
+
   // Peer fields of one operation
   typedef struct {
     addr_t send_base;
@@ -91,6 +94,10 @@ package a2a_ref_pkg;
     int credits_in [NUM_PEERS];
     int tx_next [NUM_PEERS];
     bit gather_seen [longint];
+    longint gathered_at [longint];
+    longint last_start [NUM_PEERS];
+    int pick_margin;
+    bit trace_gathers = 0;
 
     // Transmit lane assembly
     bit tx_busy [NUM_SLICES];
@@ -110,7 +117,7 @@ package a2a_ref_pkg;
 
     // Error counters and flags
     int drops [NUM_SLICES];
-    int cr_drops [NUM_SLICES];
+    int cr_overflows [NUM_SLICES];
     bit cr_overflow [NUM_SLICES];
     bit gd_stale [NUM_SLICES];
 
@@ -127,6 +134,7 @@ package a2a_ref_pkg;
       operations = 0;
       op = 0;
       bist_fail = '0;
+      pick_margin = QUEUE_MARGIN;
       for (int t = 0; t < 2; t++) begin
         for (int index = 0; index < 256; index++) begin
           table_word[t][index] = '0;
@@ -165,15 +173,17 @@ package a2a_ref_pkg;
         rx_accepted[p] = 0;
         credits_out[p] = 0;
         chunks[p] = 0;
+        last_start[p] = -1;
       end
       for (int s = 0; s < NUM_SLICES; s++) begin
         tx_busy[s] = 0;
         drops[s] = 0;
-        cr_drops[s] = 0;
+        cr_overflows[s] = 0;
         cr_overflow[s] = 0;
         gd_stale[s] = 0;
       end
       gather_seen.delete();
+      gathered_at.delete();
       host_expect.delete();
       host_lane.delete();
     endfunction
@@ -195,7 +205,7 @@ package a2a_ref_pkg;
     function void err_clear();
       for (int s = 0; s < NUM_SLICES; s++) begin
         drops[s] = 0;
-        cr_drops[s] = 0;
+        cr_overflows[s] = 0;
         cr_overflow[s] = 0;
         gd_stale[s] = 0;
       end
@@ -224,11 +234,13 @@ package a2a_ref_pkg;
         rx_bits[p] = '0;
         rx_accepted[p] = 0;
         credits_out[p] = 0;
+        last_start[p] = -1;
       end
       for (int s = 0; s < NUM_SLICES; s++) begin
         tx_busy[s] = 0;
       end
       gather_seen.delete();
+      gathered_at.delete();
       if (host_expect.num() != 0) begin
         error($sformatf("start with %0d host writes of the previous operation missing", host_expect.num()));
       end
@@ -248,15 +260,15 @@ package a2a_ref_pkg;
       return peer[p].recv_base + addr_t'(longint'(k) * peer[p].stride);
     endfunction
 
-    // Gather request at host_gq
-    function void gather_request(addr_t address, int beats, bit [TAG_W-1:0] tag);
+    // Gather request at host_gq; returns the key of its chunk, or -1
+    function longint gather_request(addr_t address, int beats, bit [TAG_W-1:0] tag);
       int slice;
       int found_peer;
       int found_chunk;
       slice = tag[TAG_SLICE_LSB +: SLICE_W];
       if (!started) begin
         error($sformatf("gather request %h with no operation started", address));
-        return;
+        return -1;
       end
       if (tag[TAG_OP_BIT] != op) begin
         error($sformatf("gather request %h tag op %0d, operation %0d", address, tag[TAG_OP_BIT], op));
@@ -277,7 +289,7 @@ package a2a_ref_pkg;
       end
       if (found_peer < 0) begin
         error($sformatf("gather request %h from slice %0d matches no chunk of its peers", address, slice));
-        return;
+        return -1;
       end
       if (gather_seen.exists(longint'(found_peer) * 2**CHUNK_W + found_chunk)) begin
         error($sformatf("gather of peer %0d chunk %0d issued twice", found_peer, found_chunk));
@@ -293,6 +305,30 @@ package a2a_ref_pkg;
         error($sformatf("gather of peer %0d chunk %0d issued without a credit", found_peer, found_chunk));
         credit[found_peer] = 0;
       end
+      return longint'(found_peer) * 2**CHUNK_W + found_chunk;
+    endfunction
+
+    // Last gather beat of a chunk taken at host_gd
+    function void gather_done(longint key, longint now);
+      if (key >= 0 && gather_seen.exists(key)) begin
+        gathered_at[key] = now;
+        if (trace_gathers) $display("[trace] cycle %0d: gathered peer %0d chunk %0d", now, key >> CHUNK_W, key % (2**CHUNK_W));
+      end
+    endfunction
+
+    // Round-robin pick on a transmit lane: a peer whose next chunk was gathered and queued
+    // before another peer's chunk started must start before that peer starts again
+    function void pick_check(int lane, int p, longint now);
+      for (int q = PEERS_PER_SLICE * lane; q < PEERS_PER_SLICE * (lane + 1); q++) begin
+        longint key;
+        key = longint'(q) * 2**CHUNK_W + tx_next[q];
+        if (q != p && tx_next[q] < chunks[q] && gathered_at.exists(key) && last_start[q] < last_start[p]
+            && last_start[p] > gathered_at[key] + pick_margin) begin
+          error($sformatf("transmit lane %0d started peer %0d twice while peer %0d chunk %0d waited since cycle %0d",
+                          lane, p, q, tx_next[q], gathered_at[key]));
+        end
+      end
+      last_start[p] = now;
     endfunction
 
     // Gather data beat at host_gd; returns 1 for data the engine must drop
@@ -444,14 +480,20 @@ package a2a_ref_pkg;
       end
     endfunction
 
+    // Count a credit message that would take a count past CHUNKS_PER_PEER
+    function void credit_overflow(int s);
+      cr_overflow[s] = 1;
+      if (cr_overflows[s] < COUNTER_MAX) begin
+        cr_overflows[s]++;
+      end
+    endfunction
+
     // Credit message in at net_crin
     function void credit_in(int p, int count, bit number);
       int s;
       s = slice_of(p);
       if (!started) begin
-        if (cr_drops[s] < COUNTER_MAX) begin
-          cr_drops[s]++;
-        end
+        error($sformatf("credit message for peer %0d taken before a start", p));
         return;
       end
       if (number == op) begin
@@ -459,13 +501,13 @@ package a2a_ref_pkg;
         credit[p] += count;
         if (credit[p] > WINDOW) begin
           credit[p] = WINDOW;
-          cr_overflow[s] = 1;
+          credit_overflow(s);
         end
       end else begin
         bank[p] += count;
         if (bank[p] > WINDOW) begin
           bank[p] = WINDOW;
-          cr_overflow[s] = 1;
+          credit_overflow(s);
         end
       end
     endfunction
@@ -505,7 +547,7 @@ package a2a_ref_pkg;
     endfunction
 
     function bit [31:0] err_reg(int s);
-      return {14'h0, gd_stale[s], cr_overflow[s], 16'(cr_drops[s])};
+      return {14'h0, gd_stale[s], cr_overflow[s], 16'(cr_overflows[s])};
     endfunction
 
     function bit [31:0] bist_fail0();

@@ -262,7 +262,9 @@ if {[catch {
     set spine_left $die_x2
     set spine_right $die_x1
     set north_bottom $die_y2
+    set north_top $die_y1
     set south_top $die_y1
+    set south_bottom $die_y2
     foreach {name place} $slice_places {
       lassign $place side half orient
       set inst [$block findInst $name]
@@ -278,9 +280,11 @@ if {[catch {
       if {$half eq "north"} {
         set ok [expr {$ok && $y1 > ($die_y1 + $die_y2) / 2}]
         set north_bottom [expr {min($north_bottom, $y1)}]
+        set north_top [expr {max($north_top, $y2)}]
       } else {
         set ok [expr {$ok && $y2 < ($die_y1 + $die_y2) / 2}]
         set south_top [expr {max($south_top, $y2)}]
+        set south_bottom [expr {min($south_bottom, $y1)}]
       }
       check slice_$name $ok "[$inst getOrient] at [format {%.2f %.2f} $x1 $y1], $half $side, expected $orient"
     }
@@ -293,8 +297,21 @@ if {[catch {
         incr soft
       }
     }
-    check blockages [expr {$soft >= 3}] "$soft soft blockages over the east margin and the channel"
+    check blockages [expr {$soft >= 2}] "$soft soft blockages over the channel"
     check slice_channel [expr {$channel <= 10.0 && $channel > 0}] [format "%.2f um between north and south slices" $channel]
+
+    # Check the margins and that no row lies in the east margin
+    set south [expr {$south_bottom - $die_y1}]
+    set north [expr {$die_y2 - $north_top}]
+    check margins [expr {abs($south - $south_margin) < 0.01 && abs($north - $north_margin) < 0.01}] \
+      [format "south %.2f um, north %.2f um, expected %.2f and %.2f" $south $north $south_margin $north_margin]
+    set east_rows 0
+    foreach row [$block getRows] {
+      if {[microns [[$row getBBox] xMax]] > $die_x2 - $side_margin + 0.001} {
+        incr east_rows
+      }
+    }
+    check east_margin [expr {$east_rows == 0}] "$east_rows rows reach into the east margin"
 
     # Check the spine regions and the tables
     set regions [lmap region [$block getRegions] {$region getName}]
@@ -339,6 +356,27 @@ if {[catch {
     check pin_sides [expr {[llength $misplaced] == 0}] \
       [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, such as [lrange $misplaced 0 4]" : "host north, network south, APB and test west, $clock_port at the southwest corner"}]
     check supply_pins [expr {"M7" in [dict keys $supply_layers]}] "supply pins on [dict keys $supply_layers]"
+
+    # Check that the north and south pins stay within their stretch centred on the spine
+    set pitch [microns [[[$block getTech] findLayer [lindex $vertical_pin_layers 0]] getPitch]]
+    set middle [expr {($spine_left + $spine_right) / 2}]
+    foreach {side edge_y} [list top $die_y2 bottom $die_y1] {
+      set count 0
+      set reach 0.0
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq $clock_port} {
+          continue
+        }
+        lassign [box_microns [$bterm getBBox]] x1 y1 x2 y2
+        if {($side eq "top" && $y2 >= $edge_y - 0.001) || ($side eq "bottom" && $y1 <= $edge_y + 0.001)} {
+          incr count
+          set reach [expr {max($reach, abs(($x1 + $x2) / 2 - $middle))}]
+        }
+      }
+      set half [expr {$count * $pin_spacing_tracks * $pitch / $pin_slot_share / 2 + $pitch}]
+      check pin_stretch_$side [expr {$count > 0 && $reach <= $half}] \
+        [format "%d pins reach %.1f um from the spine's centre, limit %.1f um" $count $reach $half]
+    }
   }
 
   # Check the scan chains

@@ -29,6 +29,7 @@ module a2a_dma_model (
     bit [TAG_W-1:0]  tag;
     longint          due;
     bit              offered_in_bist;
+    longint          key;
   } request_t;
 
   request_t lanes [NUM_SLICES][$];
@@ -71,6 +72,7 @@ module a2a_dma_model (
       request.tag = {1'b0, 2'(s), 6'(s)};
       request.due = 0;
       request.offered_in_bist = 1;
+      request.key = -1;
       lanes[s].push_back(request);
     end
   endfunction
@@ -102,7 +104,7 @@ module a2a_dma_model (
       latency = gather_latency_override > 0 ? gather_latency_override : settings.gather_latency;
       request.due = cycle + latency - 1 + rng.range(0, settings.gather_jitter);
       request.offered_in_bist = 0;
-      model.gather_request(host_gq_addr, host_gq_beats, host_gq_tag);
+      request.key = model.gather_request(host_gq_addr, host_gq_beats, host_gq_tag);
       if (host_gq_beats < 1 || host_gq_beats > BEATS_PER_CHUNK) begin
         bench_error($sformatf("gather request %h asks %0d beats", host_gq_addr, host_gq_beats));
         request.beats = BEATS_PER_CHUNK;
@@ -121,6 +123,8 @@ module a2a_dma_model (
         if (core_rst_n === 1'b1 && !lanes[s][0].offered_in_bist) begin
           if (model.gather_beat(s, lanes[s][0].tag)) begin
             stale_beats++;
+          end else if (lane_beat[s] == lanes[s][0].beats - 1) begin
+            model.gather_done(lanes[s][0].key, cycle);
           end
         end
         lane_shown[s] = 0;

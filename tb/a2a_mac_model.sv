@@ -378,6 +378,13 @@ module a2a_mac_model (
         bit [NET_USER_W-1:0] user;
         user = net_tx_tuser[35*s +: 35];
         tx_stamps[s].push_back(cycle);
+        if (!model.tx_busy[s] && model.started) begin
+          model.pick_check(s, user[NU_PEER_LSB +: PEER_W], cycle);
+          if (trace) begin
+            $display("[trace] cycle %0d: transmit lane %0d peer %0d chunk %0d", cycle, s, user[NU_PEER_LSB +: PEER_W],
+                     user[NU_CHUNK_LSB +: CHUNK_W]);
+          end
+        end
         if (model.tx_beat(s, user, net_tx_tdata[128*s +: 128], net_tx_tlast[s] === 1'b1)) begin
           tx_chunks++;
           remote_receive(user[NU_PEER_LSB +: PEER_W], user[NU_CHUNK_LSB +: CHUNK_W], user[NU_OP_BIT]);

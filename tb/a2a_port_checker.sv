@@ -76,6 +76,15 @@ module a2a_port_checker (
   int         rx_slice [4];
   bit [3:0]   slice_ready_before;
 
+  // Lanes with an unfinished chunk for each slice, and the lanes that waited for the last one.
+  // Inputs and ready are registered, so a waiting lane can give a few beats before its ready falls.
+  localparam int HOLD_SLACK = 2;
+  int         hold_slack;
+  bit [3:0]   rx_open [4];
+  int         rx_beats [4];
+  int         rx_last_lane [4];
+  bit [3:0]   rx_waited [4];
+
   // Ready and valid outputs between edges
   bit [22:0]  outputs_low_phase;
   bit         low_phase_seen;
@@ -115,6 +124,12 @@ module a2a_port_checker (
     slice_ready_before = '0;
     low_phase_seen = 0;
     exempt_before = 1;
+    for (int s = 0; s < 4; s++) begin
+      rx_open[s] = '0;
+      rx_beats[s] = 0;
+      rx_last_lane[s] = -1;
+      rx_waited[s] = '0;
+    end
   end
 
   always @(negedge core_rst_n) begin
@@ -240,6 +255,48 @@ module a2a_port_checker (
     end
     for (int s = 0; s < 4; s++) begin
       slice_ready_before[s] = (net_rx_slice_ready[s] === 1'b1);
+    end
+
+    // Check the spine's lane hold and its round robin among lanes
+    if (core_rst_n !== 1'b1) begin
+      for (int s = 0; s < 4; s++) begin
+        rx_last_lane[s] = -1;
+        rx_waited[s] = '0;
+        rx_open[s] = '0;
+      end
+    end
+    hold_slack = (corrupt == "lane_hold") ? 0 : HOLD_SLACK;
+    for (int lane = 0; lane < 4 && core_rst_n === 1'b1; lane++) begin
+      if (rx_hs[lane]) begin
+        int s;
+        s = net_rx_tuser[35*lane + 4 +: 2];
+
+        // Hold every other lane past its first beats until the owner's TLAST has been taken
+        if (rx_beats[lane] >= hold_slack) begin
+          for (int other = 0; other < 4; other++) begin
+            if (other != lane && rx_open[s][other] && rx_beats[other] > hold_slack) begin
+              bench_error($sformatf("net_rx lane %0d took beat %0d of a chunk for slice %0d before the TLAST of lane %0d",
+                                    lane, rx_beats[lane], s, other));
+            end
+          end
+        end
+        rx_open[s][lane] = 1;
+        rx_beats[lane]++;
+
+        // Serve a lane that waited before the lane served last ends another chunk
+        if (net_rx_tlast[lane] === 1'b1) begin
+          if (rx_beats[lane] > HOLD_SLACK) begin
+            if ((rx_waited[s] & ~(4'b1 << lane)) != 0 && (lane == rx_last_lane[s]) != (corrupt == "lane_order")) begin
+              bench_error($sformatf("lane %0d ended a chunk for slice %0d after lane %0d while lanes %b waited", lane,
+                                    s, rx_last_lane[s], rx_waited[s] & ~(4'b1 << lane)));
+            end
+            rx_last_lane[s] = lane;
+            rx_waited[s] = rx_open[s] & ~(4'b1 << lane);
+          end
+          rx_open[s][lane] = 0;
+          rx_beats[lane] = 0;
+        end
+      end
     end
   end
 

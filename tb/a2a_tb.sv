@@ -628,18 +628,48 @@ module a2a_tb;
     bench_error("STATUS.MBIST_MODE never read 1");
   endtask
 
-  task automatic run_bist();
+  // SRAMs named by a comma-separated list of indices
+  function automatic bit [NUM_SRAMS-1:0] sram_set(string list);
+    bit [NUM_SRAMS-1:0] result;
     int index;
+    int digits;
+    result = '0;
+    index = 0;
+    digits = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] >= "0" && list[i] <= "9") begin
+        index = 10 * index + (list[i] - "0");
+        digits++;
+      end else if (i == list.len() || list[i] == ",") begin
+        if (digits == 0 || index >= NUM_SRAMS) begin
+          bench_error($sformatf("+expect_fail=%s names no SRAM at position %0d", list, i));
+        end else begin
+          result[index] = 1;
+        end
+        index = 0;
+        digits = 0;
+      end else begin
+        bench_error($sformatf("+expect_fail=%s has an unexpected character at position %0d", list, i));
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic run_bist();
+    string list;
     bit [NUM_SRAMS-1:0] expected;
+    bit [NUM_SRAMS-1:0] expected_later;
+    bit [31:0] status;
 
     expected = '0;
-    if ($value$plusargs("expect_fail=%d", index)) begin
-      if (index < 0 || index >= NUM_SRAMS) begin
-        bench_error($sformatf("+expect_fail=%0d names no SRAM", index));
-      end else begin
-        expected[index] = 1;
-        $display("[tb] SRAM %0d is expected to fail", index);
-      end
+    if ($value$plusargs("expect_fail=%s", list)) begin
+      expected = sram_set(list);
+      $display("[tb] SRAMs %h are expected to fail", expected);
+    end
+    expected_later = expected;
+    if ($test$plusargs("second_pass_clean")) begin
+      expected_later = '0;
+      $display("[tb] the stuck cells heal during the first pass, so later passes must find no fail");
     end
     model.bist_fail = expected;
 
@@ -656,7 +686,7 @@ module a2a_tb;
     if (host_gd_tvalid !== 4'hf || net_rx_tvalid !== 4'hf || net_crin_valid !== 1'b1) begin
       bench_error("traffic was not offered during the second BIST pass");
     end
-    run_bist_pass("BIST with traffic offered", expected);
+    run_bist_pass("BIST with traffic offered", expected_later);
     wait_cycles(100);
     if (u_check.handshakes_in_bist != 0) begin
       bench_error($sformatf("%0d handshakes while BIST ran", u_check.handshakes_in_bist));
@@ -671,6 +701,13 @@ module a2a_tb;
     wait_cycles(20);
     core_reset(10);
     wait_cycles(20);
+
+    // Check that the core reset ended the BIST status
+    read_after_reset(REG_STATUS, status);
+    if (status[ST_BIST_DONE] != (corrupt == "bist_done") || status[ST_BIST_BUSY] || status[ST_MBIST_MODE]) begin
+      bench_error($sformatf("STATUS %h after the core reset that ends BIST", status));
+    end
+    $display("[tb] cycle %0d: STATUS %h after the core reset", cycle, status);
   endtask
 
   task automatic run_core_reset();
@@ -964,6 +1001,14 @@ module a2a_tb;
     end
     u_mac.extra_credit(50, 1, 0);
 
+    // Fill the bank of peer 40 for the next operation, then overflow it twice
+    u_mac.extra_credit(40, CHUNKS_PER_PEER, 1);
+    u_mac.extra_credit(40, 3, 1);
+    u_mac.extra_credit(40, 1, 1);
+    if (corrupt == "bank_overflow") begin
+      model.credit_overflow(2);
+    end
+
     // Let the other peers of slice 0 finish while peer 0 has no credit
     first = u_mac.tx_stamps[0].size();
     deadline = cycle + 20000;
@@ -1001,8 +1046,9 @@ module a2a_tb;
 
     wait_operation_done(20000);
     check_counters();
-    if (!model.cr_overflow[3]) begin
-      bench_error("model saw no credit overflow on slice 3");
+    if (!model.cr_overflow[3] || model.cr_overflows[2] < 2) begin
+      bench_error($sformatf("model saw %0d credit overflows on slice 3 and %0d on slice 2, expected 1 and 2",
+                            model.cr_overflows[3], model.cr_overflows[2]));
     end
   endtask
 
@@ -1016,7 +1062,7 @@ module a2a_tb;
     settings.fabric_min = 50;
     settings.fabric_max = 300;
     uniform_chunks(chunks_of, tail_of, 3);
-    chunks_of[5] = 66;
+    chunks_of[5] = CHUNKS_PER_PEER + 2;
     chunks_of[9] = 4;
     tail_of[9] = 80;
     settings.chunk0_delay[5] = 6000;
@@ -1054,14 +1100,14 @@ module a2a_tb;
     u_mac.inject(9, 1, 0, BEATS_PER_CHUNK);
 
     // Out of window and duplicate inside the window while chunk 0 is late
-    while ((model.rx_accepted[5] < 63 || model.rx_base[5] != 0) && cycle < deadline) begin
+    while ((model.rx_accepted[5] < CHUNKS_PER_PEER - 1 || model.rx_base[5] != 0) && cycle < deadline) begin
       wait_cycles(20);
     end
-    if (model.rx_base[5] != 0 || model.rx_accepted[5] < 63) begin
-      bench_error($sformatf("peer 5 window: base %0d with %0d chunks in, expected base 0 with 63 in",
-                            model.rx_base[5], model.rx_accepted[5]));
+    if (model.rx_base[5] != 0 || model.rx_accepted[5] < CHUNKS_PER_PEER - 1) begin
+      bench_error($sformatf("peer 5 window: base %0d with %0d chunks in, expected base 0 with %0d in",
+                            model.rx_base[5], model.rx_accepted[5], CHUNKS_PER_PEER - 1));
     end
-    u_mac.inject(5, 64, 0, BEATS_PER_CHUNK);
+    u_mac.inject(5, CHUNKS_PER_PEER, 0, BEATS_PER_CHUNK);
     u_mac.inject(5, 10, 0, BEATS_PER_CHUNK);
     $display("[tb] cycle %0d: duplicate, out-of-window, beyond-count and wrong-operation chunks sent", cycle);
 
@@ -1076,11 +1122,19 @@ module a2a_tb;
     u_mac.force_chunk(18, 2, 0, chunk_beats(t_length[18], 2), 3);
     u_mac.force_chunk(33, 7, 0, BEATS_PER_CHUNK, 1);
     u_mac.force_chunk(34, 0, 1, BEATS_PER_CHUNK, 2);
+
+    // Queue a second chunk behind each of three, so that the lanes must take turns
+    u_mac.force_chunk(20, 0, 1, BEATS_PER_CHUNK, 0);
+    u_mac.force_chunk(21, 1, 1, 5, 3);
+    u_mac.force_chunk(35, 0, 1, BEATS_PER_CHUNK, 1);
     deadline = cycle + 5000;
-    while (u_mac.forced_done < 4 && cycle < deadline) begin
+    while (u_mac.forced_done < 7 && cycle < deadline) begin
       wait_cycles(20);
     end
-    $display("[tb] cycle %0d: two lanes with chunks for one slice served", cycle);
+    if (u_mac.forced_done < 7) begin
+      bench_error($sformatf("only %0d of 7 chunks on shared lanes were taken", u_mac.forced_done));
+    end
+    $display("[tb] cycle %0d: two lanes with chunks for one slice served in turn", cycle);
 
     wait_operation_done(15000);
     check_counters();
@@ -1112,6 +1166,12 @@ module a2a_tb;
       chunks_of[p] = (p % 3 == 2) ? 0 : 2 + (p % 2);
       tail_of[p] = 48 * (p % 5);
     end
+
+    // Let every peer of slice 0 queue several chunks, and one peer of slice 3 more than a window
+    for (int p = 0; p < PEERS_PER_SLICE; p++) begin
+      chunks_of[p] = 6;
+    end
+    chunks_of[49] = CHUNKS_PER_PEER + 8;
     table_layout(7, chunks_of, tail_of);
     load_table();
     swap_tables();
@@ -1294,6 +1354,10 @@ module a2a_tb;
     end
     if ($value$plusargs("corrupt=%s", corrupt)) begin
       $display("[tb] the bench corrupts %s traffic on purpose, so this run must fail", corrupt);
+    end
+    model.trace_gathers = trace;
+    if (corrupt == "pick") begin
+      model.pick_margin = -1000000;
     end
     if ($value$plusargs("grant_delay=%d", settings.grant_delay)) begin
       $display("[tb] remote engines grant %0d cycles after their start", settings.grant_delay);

@@ -14,7 +14,27 @@ BENCH_TB := model/a2a_ref_pkg.sv tb/a2a_tb_pkg.sv tb/a2a_apb_master.sv tb/a2a_dm
             tb/a2a_mac_model.sv tb/a2a_port_checker.sv tb/a2a_tb.sv
 BENCH_RUNS := workload bist core_reset apb_reset operations credits rx_errors backpressure apb_regs
 
-.PHONY: bench bench-sim bench-build bench-filelist
+comma := ,
+space := $(subst x, ,x)
+
+# The bist run gives one staging bank of every bank number and table 1 a stuck cell that heals
+# after the first pass: SRAMs 0, 4, 9, 13, 18, 22, 27, 31 and 33
+BENCH_STUCK_BANKS := u_slice0.u_stage.gen_bank[0] u_slice1.u_stage.gen_bank[1] u_slice2.u_stage.gen_bank[2] \
+                     u_slice3.u_stage.gen_bank[3] u_slice0.u_stage.gen_bank[4] u_slice1.u_stage.gen_bank[5] \
+                     u_slice2.u_stage.gen_bank[6] u_slice3.u_stage.gen_bank[7]
+BENCH_STUCK := $(patsubst %,a2a_tb.dut.%.u_bank.u_sram.u_macro,$(BENCH_STUCK_BANKS)) \
+               a2a_tb.dut.u_spine.u_table_store.g_table[1].u_collar.u_sram.u_macro
+BENCH_BIST_ARGS := +sram_stuck=$(subst $(space),$(comma),$(strip $(BENCH_STUCK))) +sram_stuck_reads=5 \
+                   +expect_fail=0,4,9,13,18,22,27,31,33 +second_pass_clean
+
+# Extra plusargs of a run
+bench_args = $$(if [ $(1) = bist ]; then echo '$(BENCH_BIST_ARGS)'; fi)
+
+.PHONY: bench bench-sim bench-build bench-filelist bench-plusargs
+
+# Print the plusargs of every run, one line each
+bench-plusargs:
+	@for run in $(BENCH_RUNS); do echo "+test=$$run $(call bench_args,$$run)" | sed 's/ *$$//'; done
 
 # Rewrite the file list only when its content changes
 bench-filelist:
@@ -37,7 +57,7 @@ bench: bench-build
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/logs/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(BENCH_DIR)/verilator/a2a_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_DIR)/verilator/a2a_tb +test=$$run $(call bench_args,$$run) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
@@ -58,7 +78,7 @@ bench-sim: bench-filelist
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim/$$run.log; \
-	  $(call sim_run,$(BENCH_DIR)/files.f,a2a_tb,1,+test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_CELLS)) \
+	  $(call sim_run,$(BENCH_DIR)/files.f,a2a_tb,1,+test=$$run $(call bench_args,$$run) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_CELLS)) \
 	    > $$log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \

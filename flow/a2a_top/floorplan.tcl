@@ -15,8 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 set slice [$db findMaster $slice_master]
 set slice_width [expr {double([$slice getWidth]) / $dbu}]
 set slice_height [expr {double([$slice getHeight]) / $dbu}]
-set die_width [expr {2 * $edge_margin_x + 2 * $slice_width + $spine_width}]
-set die_height [expr {2 * $edge_margin_y + 2 * $slice_height + $slice_channel}]
+set die_width [expr {2 * $side_margin + 2 * $slice_width + $spine_width}]
+set die_height [expr {$south_margin + 2 * $slice_height + $slice_channel + $north_margin}]
 puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um" $slice_width $slice_height $die_width $die_height]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]" \
@@ -24,12 +24,12 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the slices in mirrored pairs either side of the spine
-set spine_left [expr {$edge_margin_x + $slice_width}]
+set spine_left [expr {$side_margin + $slice_width}]
 set spine_right [expr {$spine_left + $spine_width}]
 foreach {name place} $slice_places {
   lassign $place side half orient
-  set x [expr {$side eq "west" ? $edge_margin_x : $spine_right}]
-  set y [expr {$half eq "south" ? $edge_margin_y : $edge_margin_y + $slice_height + $slice_channel}]
+  set x [expr {$side eq "west" ? $side_margin : $spine_right}]
+  set y [expr {$half eq "south" ? $south_margin : $south_margin + $slice_height + $slice_channel}]
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
     error "floorplan: $name is not an instance of $slice_master"
@@ -57,7 +57,7 @@ set sram [$db findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set x [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / 0.054) * 0.054}]
-set y [expr {$die_height - $edge_margin_y - $sram_height}]
+set y [expr {$die_height - $north_margin - $sram_height}]
 foreach name [lsort -dictionary $table_names] {
   set y [expr {floor($y / 2.16) * 2.16}]
   place_macro -macro_name $name -location "$x $y" -orientation R0 -exact
@@ -67,20 +67,42 @@ foreach name [lsort -dictionary $table_names] {
 }
 set tables_bottom [expr {$y + $sram_height + $sram_gap}]
 
+# Leave the east margin without rows
+# No pin or port register lies on the east edge, and a repair buffer legalized there would turn
+# its wire back across a slice.
+set east_edge [expr {round(($die_width - $side_margin) * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $east_edge} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_left [$box xMin]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_left $row_y $orient HORIZONTAL \
+    [expr {($east_edge - $row_left) / $site_width}] $site_width
+  incr cut_rows
+}
+puts "floorplan: $cut_rows rows cut back to the east margin"
+
 # Cut rows around the macros and add taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# Keep the placer out of the east margin and the channel between the slices
-# The north and south margins hold the port registers under the host and network pins, and the
-# west margin those of APB and test. The blockages are soft, so that the clock trunk and repair
-# buffers can still use the east margin and the channel.
-set slice_top [expr {$edge_margin_y + 2 * $slice_height + $slice_channel}]
-set channel_bottom [expr {$edge_margin_y + $slice_height}]
+# Keep the placer out of the channel between the slices
+# The north and south margins hold the lane registers under the host and network pins, and the
+# west margin those of APB and test. The blockages are soft, so that the clock trunk can still
+# cross the channel to the spine.
+set slice_top [expr {$south_margin + 2 * $slice_height + $slice_channel}]
+set channel_bottom [expr {$south_margin + $slice_height}]
 foreach box [list \
-  "[expr {$die_width - $edge_margin_x}] $edge_margin_y $die_width $slice_top" \
-  "$edge_margin_x $channel_bottom $spine_left [expr {$channel_bottom + $slice_channel}]" \
-  "$spine_right $channel_bottom [expr {$die_width - $edge_margin_x}] [expr {$channel_bottom + $slice_channel}]"] {
+  "$side_margin $channel_bottom $spine_left [expr {$channel_bottom + $slice_channel}]" \
+  "$spine_right $channel_bottom [expr {$die_width - $side_margin}] [expr {$channel_bottom + $slice_channel}]"] {
   create_blockage -region $box -soft
 }
 
@@ -131,7 +153,7 @@ proc spine_region {name box members} {
 
 set quarter [expr {$die_height / 4}]
 lassign [unit_registers $north_units] members area
-set table_rows [expr {$die_height - $edge_margin_y - $tables_bottom}]
+set table_rows [expr {$die_height - $north_margin - $tables_bottom}]
 set height [expr {max($quarter, $table_rows + (1 + $logic_per_register) * $area / $place_density / $spine_width)}]
 spine_region spine_north "$spine_left [expr {$die_height - $height}] $spine_right [expr {$die_height - 1.08}]" $members
 lassign [unit_registers $south_units] members area
@@ -200,8 +222,11 @@ close $file
 puts "floorplan: [expr {[llength $lines] - 2}] supply feed points"
 
 # Place the pins by side, the clock at the southwest corner
-set clock_y [expr {$edge_margin_y + 2.0}]
+set clock_y [expr {$south_margin + 2.0}]
 place_pin -pin_name $clock_port -layer [lindex $horizontal_pin_layers end] -location "0 $clock_y" -force_to_die_boundary
+set tech [$db getTech]
+set pin_pitch [expr {double([[$tech findLayer [lindex $vertical_pin_layers 0]] getPitch]) / $dbu}]
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
 foreach {side patterns} $pin_sides {
   set names {}
   foreach pattern $patterns {
@@ -211,8 +236,17 @@ foreach {side patterns} $pin_sides {
       }
     }
   }
-  set_io_pin_constraint -pin_names $names -region $side:*
-  puts "floorplan: [llength $names] pins on the $side edge"
+  set region $side:*
+
+  # Centre the lane pins on the spine
+  # The lanes end in the spine, so the north and south pins take the shortest stretch of their
+  # edge that holds them at the pin spacing, and their lane registers the margin below them.
+  if {$side in {top bottom}} {
+    set half [expr {[llength $names] * $pin_spacing_tracks * $pin_pitch / $pin_slot_share / 2}]
+    set region [format "%s:%.3f-%.3f" $side [expr {$spine_middle - $half}] [expr {$spine_middle + $half}]]
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+  puts "floorplan: [llength $names] pins on the $side edge, region $region"
 }
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks

@@ -4,8 +4,12 @@ set design a2a_top
 
 # Floorplan
 set slice_master a2a_slice
-set edge_margin_x 5.184
-set edge_margin_y 4.32
+set side_margin 5.184
+# Give the north and south margins rows for the lane registers under the pins and the horizontal
+# tracks that take their lanes into the spine. The north margin is 4.32 um taller, since the host
+# lanes of all four slices enter the spine there beside the tables and their collars.
+set south_margin 12.96
+set north_margin 17.28
 set spine_width 50.112
 set slice_channel 8.64
 set slice_halo 1.08
@@ -17,15 +21,18 @@ set slice_places {
 }
 set sram_master fakeram_256x64
 set sram_halo 1.08
-set sram_gap 4.32
+# Stack the tables with only their halos between them, which keeps both in the north quarter
+# under the taller north margin
+set sram_gap 2.16
 
 # Spine regions
-# The north end holds the tables with their collars, the CSRs and the BIST controller, and the south
-# end the receive lanes and their steering, so that the mid-line stays free for the lane crossings
-# and the clock centre. The walker is left free, because it serves the control pins of all four
-# slices: held at the north end, its paths to the south slices missed by up to 380 ps at placement.
+# The north end holds the tables with their collars, the CSRs and the BIST controller, and the
+# south end the receive steering, so that the mid-line stays free for the lane crossings and the
+# clock centre. The lane registers are left free to sit in the margins under their pins. The
+# walker is left free too, because it serves the control pins of all four slices: held at the
+# north end, its paths to the south slices missed by up to 380 ps at placement.
 set north_units {u_spine.u_table_store.* u_spine.u_csr.* u_spine.u_mbist_ctrl.*}
-set south_units {u_spine.u_lane_pipes.u_rx_steer.* u_spine.u_lane_pipes.g_lane*.u_rx.*}
+set south_units {u_spine.u_lane_pipes.u_rx_steer.*}
 set logic_per_register 0.5
 
 # Pins
@@ -37,9 +44,10 @@ set pin_sides {
 set clock_port core_clk
 set horizontal_pin_layers {M6}
 set vertical_pin_layers {M7}
-# Space the pins three tracks apart, since at two they crowd the edges near the spine, where
-# global routing overflowed
-set pin_spacing_tracks 3
+set pin_spacing_tracks 2
+# Size the north and south pin stretches for one slot in five left free, since the M7 straps
+# take some slots and the pin placer needs room to order the pins
+set pin_slot_share 0.8
 
 # Power grid
 set rail_pitch 0.54

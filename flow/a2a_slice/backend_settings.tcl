@@ -1,0 +1,26 @@
+# Slice settings after placement
+
+# Clock tree
+# Build the tree of SLVT buffers, which keep the pin-to-register insertion delay inside the
+# window that the top's tree is balanced to (about 230 to 270 ps at the slow corner). Trees of
+# RVT and LVT buffers came out near 380 and 320 ps. The slew aim at the registers is the
+# clock-pin slew limit at the typical corner, so the slow corner's edges set it.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_ndr half
+set insertion_window {230 270}
+
+# Aim the placement estimate of the mean insertion delay at the slow corner a little above the
+# window's middle, since routed clock wires come out about 12 ps faster. Each root delay adds
+# about 20 ps, so the routed mean lands within about 12 ps of the middle.
+set insertion_aim 254
+
+# Timing repair
+set hold_margin 10
+
+# Routing
+# Fill each row with fillers of its cells' threshold voltage
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
