@@ -1,0 +1,64 @@
+# Chomutov-A2A build
+
+include tools/tools.mk
+include tools/synth.mk
+include tools/eq_placed.mk
+include flow/flow.mk
+include flow/ci.mk
+include tb/bench.mk
+include model/murphi/model.mk
+include tests/unit/stage_xbar/unit.mk
+include tests/unit/slice_smoke/unit.mk
+include tests/unit/spine_smoke/unit.mk
+include tests/bist_fault/bist_fault.mk
+
+.DEFAULT_GOAL := help
+SIGNOFF_OUT := build/signoff
+LEVELS := a2a_slice a2a_top
+
+.PHONY: help unit signoff-ci signoff-ci-a2a_slice signoff-ci-a2a_top early early-a2a_slice early-a2a_top ci
+
+help:
+	@echo "tests:    make ci (what CI runs), unit, bench, bench-sim, bench-negative, bist-fault, model"
+	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow"
+	@echo "sign-off: make signoff-ci, early"
+
+# Unit and project tests
+unit: stage_xbar_unit slice_smoke spine_smoke bist-fault
+
+# Sign-off groups that need only the sources
+signoff-ci: signoff-ci-a2a_slice signoff-ci-a2a_top
+
+signoff-ci-a2a_slice signoff-ci-a2a_top: signoff-ci-%:
+	@echo "ci: sign-off lock, design and bench of $*"
+	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$*.ci
+
+# Constraints and taps before routing: the slice on its placed layout, the top on its netlist
+early: early-a2a_slice early-a2a_top
+
+early-a2a_slice: $(PNR_DIR)/a2a_slice/2_place.odb
+	@echo "ci: early sign-off of a2a_slice on $(PNR_DIR)/a2a_slice/2_place.def"
+	@$(SIGNOFF) run signoff/a2a_slice.toml --early $(PNR_DIR)/a2a_slice/2_place.def --out $(SIGNOFF_OUT)/a2a_slice.early
+
+early-a2a_top: $(SYNTH_DIR)/a2a_top/netlist.v
+	@echo "ci: early sign-off of a2a_top on $(SYNTH_DIR)/a2a_top/netlist.v"
+	@$(SIGNOFF) run signoff/a2a_top.toml --early $(SYNTH_DIR)/a2a_top/netlist.v --out $(SIGNOFF_OUT)/a2a_top.early
+
+# Everything that continuous integration runs, with a count at the end
+CI_STEPS := slice_smoke spine_smoke signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \
+  pnr-a2a_slice-place ci-checks-a2a_slice
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    echo "ci: step $$step FAILED"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
