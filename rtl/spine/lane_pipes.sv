@@ -109,12 +109,18 @@ module lane_pipes
   logic [NS-1:0][DATA_W-1:0]     rx_lane_data;
   logic [NS-1:0][NET_USER_W-1:0] rx_lane_user;
   logic [NS-1:0]                 rx_lane_last;
+  logic [NS-1:0]                 rx_lane_pending;
+  logic [NS-1:0]                 rx_in_ready;
+
+  // Hold a receive lane while its first beat waits for a slice
+  assign net_rx_tready = rx_in_ready & ~rx_lane_pending;
 
   for (genvar s = 0; s < NS; s++) begin : g_lane
 
     // Gather data into slice s
     skid_reg #(
-      .WIDTH (GD_W)
+      .WIDTH      (GD_W),
+      .EARLY_GATE (1'b1)
     ) u_gd (
       .clk       (clk),
       .test_se   (test_se),
@@ -130,7 +136,8 @@ module lane_pipes
 
     // Host writes from slice s
     skid_reg #(
-      .WIDTH (WR_W)
+      .WIDTH      (WR_W),
+      .EARLY_GATE (1'b1)
     ) u_wr (
       .clk       (clk),
       .test_se   (test_se),
@@ -146,7 +153,8 @@ module lane_pipes
 
     // Transmit from slice s
     skid_reg #(
-      .WIDTH (NET_W)
+      .WIDTH      (NET_W),
+      .EARLY_GATE (1'b1)
     ) u_tx (
       .clk       (clk),
       .test_se   (test_se),
@@ -168,8 +176,8 @@ module lane_pipes
       .test_se   (test_se),
       .clear     (port_clear),
       .hold      (hold),
-      .in_valid  (net_rx_tvalid[s]),
-      .in_ready  (net_rx_tready[s]),
+      .in_valid  (net_rx_tvalid[s] && !rx_lane_pending[s]),
+      .in_ready  (rx_in_ready[s]),
       .in_data   ({net_rx_tdata[DATA_W*s +: DATA_W], net_rx_tuser[NET_USER_W*s +: NET_USER_W], net_rx_tlast[s]}),
       .out_valid (rx_lane_valid[s]),
       .out_ready (rx_lane_ready[s]),
@@ -179,21 +187,22 @@ module lane_pipes
 
   // Receive steering
   rx_steer u_rx_steer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .port_clear  (port_clear),
-    .hold        (hold),
-    .lane_valid  (rx_lane_valid),
-    .lane_ready  (rx_lane_ready),
-    .lane_data   (rx_lane_data),
-    .lane_user   (rx_lane_user),
-    .lane_last   (rx_lane_last),
-    .rx_valid    (rx_tvalid),
-    .rx_ready    (rx_tready),
-    .rx_data     (rx_tdata),
-    .rx_user     (rx_tuser),
-    .rx_last     (rx_tlast),
-    .slice_ready (net_rx_slice_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_clear   (port_clear),
+    .hold         (hold),
+    .lane_valid   (rx_lane_valid),
+    .lane_ready   (rx_lane_ready),
+    .lane_data    (rx_lane_data),
+    .lane_user    (rx_lane_user),
+    .lane_last    (rx_lane_last),
+    .rx_valid     (rx_tvalid),
+    .rx_ready     (rx_tready),
+    .rx_data      (rx_tdata),
+    .rx_user      (rx_tuser),
+    .rx_last      (rx_tlast),
+    .slice_ready  (net_rx_slice_ready),
+    .lane_pending (rx_lane_pending)
   );
 
   // Gather request arbiter
@@ -228,7 +237,8 @@ module lane_pipes
   end
 
   skid_reg #(
-    .WIDTH (GQ_W)
+    .WIDTH      (GQ_W),
+    .EARLY_GATE (1'b1)
   ) u_gq (
     .clk       (clk),
     .test_se   (test_se),
@@ -357,7 +367,8 @@ module lane_pipes
   end
 
   skid_reg #(
-    .WIDTH (CR_W)
+    .WIDTH      (CR_W),
+    .EARLY_GATE (1'b1)
   ) u_crout (
     .clk       (clk),
     .test_se   (test_se),

@@ -22,7 +22,8 @@ module rx_steer
   output logic [NUM_SLICES-1:0][NET_USER_W-1:0] rx_user,
   output logic [NUM_SLICES-1:0]                rx_last,
 
-  output logic [NUM_SLICES-1:0]                slice_ready
+  output logic [NUM_SLICES-1:0]                slice_ready,
+  output logic [NUM_SLICES-1:0]                lane_pending
 );
 
   localparam int NS = NUM_SLICES;
@@ -118,6 +119,12 @@ module rx_steer
       end
     end
   end
+
+  // Flag lanes whose first beat no slice has claimed yet
+  // A lane register takes a first beat before its slice is known. The pin ready of a flagged lane is held
+  // low, so a lane whose slice is held by another lane takes only that beat until the other chunk's TLAST
+  // has passed and the round robin claims it.
+  assign lane_pending = lane_valid & ~lane_bound;
 
   // Report a slice ready while it takes beats and no other lane waits for it
   logic [NS-1:0] waiting;

@@ -1,7 +1,8 @@
 // Two-entry skid register
 
 module skid_reg #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit EARLY_GATE = 1'b0
 ) (
   input  logic             clk,
   input  logic             test_se,
@@ -56,12 +57,25 @@ module skid_reg #(
   end
 
   // Gate the data banks, the main one when it is empty or hands on its word
+  // Where out_ready comes from a pin or another block, the main gate opens on registered state
+  // alone and the main bank holds its word by a feedback path. Such a gate sits high in the
+  // clock tree, where a pin-to-enable path cannot reach it in the period.
   logic main_clk;
   logic spare_clk;
+  logic main_enable;
+  logic main_load;
+
+  if (EARLY_GATE) begin : g_early_gate
+    assign main_enable = !main_valid || out_valid;
+  end else begin : g_late_gate
+    assign main_enable = main_free;
+  end
+
+  assign main_load = main_free;
 
   clock_gate u_main_gate (
     .clk_in      (clk),
-    .enable      (main_free),
+    .enable      (main_enable),
     .test_enable (test_se),
     .clk_out     (main_clk)
   );
@@ -73,8 +87,16 @@ module skid_reg #(
     .clk_out     (spare_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
+  if (EARLY_GATE) begin : g_hold_main
+    always_ff @(posedge main_clk) begin
+      if (main_load) begin
+        out_data <= spare_valid ? spare_data : in_data;
+      end
+    end
+  end else begin : g_load_main
+    always_ff @(posedge main_clk) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   always_ff @(posedge spare_clk) begin
