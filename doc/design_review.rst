@@ -129,7 +129,9 @@ First review
      - Medium
      - The halves run decoupled with a beat index, a four-entry rejoin buffer
        per half and a lead of at most three beats. Reads are issued only
-       against free output space.
+       against free output space. In the RTL the halves are split by bank
+       parity, the even half carrying the word that lies on an even bank, so
+       every bank serves one half of each stream.
      - ``tests/unit/stage_xbar``, with forced conflicts and lane
        backpressure. ``workload`` run.
    * - 10
@@ -161,10 +163,14 @@ First review
        north-south nets cross, and those nets would need about 90% of the
        vertical tracks left there.
      - Medium
-     - Tables, walker, CSRs and BIST controller sit in the spine's north
-       quarter and the receive steering in its south quarter. The mid-line
-       keeps the lane crossings and the clock centre.
+     - Tables, CSRs and BIST controller sit in the spine's north quarter and
+       the receive steering in its south quarter. The mid-line keeps the lane
+       crossings and the clock centre. The walker was to sit in the north
+       quarter too, but it is left free in the spine, because it serves the
+       control pins of all four slices and its paths to the south slices
+       failed timing at placement when it was held there.
      - Top placement run and top global route run, with the congestion map
+       (run "margins for the lanes" of the Runs record)
 
 Second review
 =============

@@ -405,8 +405,8 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Two or more of the eight half-requesters on one staging bank in one
-       cycle
+   * - Two or more of the four stream halves that a staging bank serves, in
+       one cycle
      - The bank grants one in round-robin order, and each loser retries in the
        next cycle. Every stream keeps the order of its beats, so only the
        timing at the ports changes.
@@ -415,9 +415,12 @@ Where requests meet
        table, which are different SRAMs. A swap is accepted only while no
        operation is active.
    * - Two receive lanes with chunks for one slice
-     - The spine serves the lanes in turn, round robin, and holds the other
-       lane's TREADY low until the first chunk's TLAST has been taken. No beat
-       is lost, but the MAC has broken its rule and the rate drops.
+     - The spine serves the lanes in turn, round robin. A lane takes the
+       first beat of its chunk before the spine reads its slice, so the other
+       lane can take exactly one beat, and its TREADY then stays low until the
+       first chunk's TLAST has been taken. Where both lanes start their
+       chunks in the same cycle, both first beats are taken. No beat is lost,
+       but the MAC has broken its rule and the rate drops.
    * - A credit message and a send for one peer in the same cycle
      - Both take effect. The peer's count gains the credits and loses the one
        spent by the gather, and the mask that follows reflects both.
@@ -431,7 +434,8 @@ Where requests meet
      - All its beats are taken and dropped, and ``DROPS_s`` counts it once.
        Window and arrival bits do not change.
    * - A credit message that would take a count past ``CHUNKS_PER_PEER``
-     - The count saturates, and ``ERR_s`` bit 16 is set.
+     - The count saturates, ``ERR_s`` bits 15:0 count the message, and
+       ``ERR_s`` bit 16 is set.
    * - Gather data with the other operation number, or before a start
      - It is taken and dropped, and ``ERR_s`` bit 17 is set.
    * - Credit messages after power-on or a core reset, before the first start
@@ -439,6 +443,8 @@ Where requests meet
        against the operation that the start supplies.
    * - ``CTRL.START`` or ``CTRL.SWAP`` while an operation or BIST is active
      - PSLVERR, no effect.
+   * - ``CTRL.START`` with the ``OP`` of the last start since the core reset
+     - PSLVERR, no effect. Consecutive operations must alternate the number.
    * - ``CTRL.BIST_START`` while an operation or BIST is active
      - PSLVERR, no effect.
    * - A write of ``TABLE_HI`` while an operation is active
@@ -467,8 +473,8 @@ all:
 * a write to a read-only register,
 * any access while the core is in reset,
 * a ``CTRL`` write that breaks a rule of the ``CTRL`` table,
-* an access to ``TABLE_INDEX``, ``TABLE_LO`` or ``TABLE_HI`` while
-  ``STATUS.BIST_BUSY`` or ``STATUS.MBIST_MODE`` is 1.
+* an access to ``TABLE_LO`` or ``TABLE_HI`` while ``STATUS.BIST_BUSY`` or
+  ``STATUS.MBIST_MODE`` is 1. ``TABLE_INDEX`` can be accessed in BIST.
 
 .. list-table::
    :header-rows: 1
@@ -510,10 +516,10 @@ all:
    * - 0x030 + 4s
      - ``ERR_s``
      - RO
-     - Bits 15:0 count the credit messages for slice s's peers that were
-       dropped, saturating. Bit 16 is set
-       when a credit count would overflow, and bit 17 when stale gather data
-       was dropped. Both bits are sticky.
+     - Bits 15:0 count the credit messages for slice s's peers that would
+       have taken a credit count or bank past ``CHUNKS_PER_PEER``, saturating.
+       Bit 16 is set when a credit count or bank would overflow, and bit 17
+       when stale gather data was dropped. Both bits are sticky.
    * - 0x040
      - ``TABLE_INDEX``
      - RW
@@ -544,7 +550,8 @@ above do not name read 0 and are ignored on write.
    * - 0
      - ``START``
      - Starts the operation numbered ``OP``. PSLVERR if ``ACTIVE``,
-       ``BIST_BUSY`` or ``MBIST_MODE`` is 1.
+       ``BIST_BUSY`` or ``MBIST_MODE`` is 1, or if ``STARTED`` is 1 and
+       ``OP`` equals ``STATUS.OP``.
    * - 1
      - ``OP``
      - Operation number for ``START``
@@ -749,8 +756,9 @@ without ready carries a one-cycle pulse that the receiver must take.
      - 1, 4
      - ``core_clk``
      - Pulse. The mask now reflects the debit of local peer ``dk_peer``.
-       After ``op_start`` the slice acknowledges every peer in this way, and
-       the walker gathers only after that.
+       After ``op_start`` the slice acknowledges each of its 16 peers in this
+       way, one at a time, and the walker gathers for a peer only after its
+       acknowledge. There is no separate start acknowledge.
    * - ``gw_valid``, ``gw_peer``, ``gw_chunk``, ``gw_buf``, ``gw_beats``
      - in
      - 1, 4, 24, 6, 5
@@ -803,7 +811,8 @@ without ready carries a one-cycle pulse that the receiver must take.
      - out
      - 16, 16
      - ``core_clk``
-     - Dropped chunks and dropped credit messages, saturating
+     - Dropped chunks, and credit messages that would have taken a count or
+       bank past ``CHUNKS_PER_PEER``, both saturating
    * - ``st_cr_ovf``, ``st_gd_stale``
      - out
      - 1, 1

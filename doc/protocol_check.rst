@@ -49,7 +49,7 @@ Parameter                   Specification               Model
 =========================== =========================== ============
 Engines                     many                        2
 Peers per engine            64                          1
-``CHUNKS_PER_PEER``         64                          2
+``CHUNKS_PER_PEER``         32                          2
 Chunks per operation        up to 2^24 - 1              3
 Operations                  unlimited                   2
 Core resets                 any                         1 round
@@ -96,7 +96,7 @@ other operation, a repeat of a chunk, or a chunk beyond the window.
 Parameter                   Specification               Model
 =========================== =========================== ============
 Peers per slice             16                          2
-``CHUNKS_PER_PEER``         64                          2
+``CHUNKS_PER_PEER``         32                          2
 Chunks per peer             up to 2^24 - 1              3
 Beats per chunk             16                          2
 Receive buffers             16                          2

@@ -38,11 +38,13 @@ are given in the Interface.
      - ``u_slice0`` (NW), ``u_slice1`` (NE), ``u_slice2`` (SW) and
        ``u_slice3`` (SE). Slice s owns peers 16s to 16s+15.
    * - Size
-     - About 125,000 placed cells, of which 27,000 are in each slice and
-       17,000 in the spine (estimates of the plan)
+     - 156,353 cells at synthesis, of which 31,667 are in each slice and
+       29,685 in the spine (section Measured sizes)
+   * - Outlines
+     - Slice 123.552 x 185.760 um, die 307.6 x 410.4 um (section Outlines)
    * - ``CHUNKS_PER_PEER``
-     - Receive window and credit limit of each peer. The default is 64, and
-       32 to 128 are supported.
+     - 32, the receive window and credit limit of each peer. The RTL takes 32,
+       64 or 128 (section Window and round trip).
 
 Data flow
 =========
@@ -60,9 +62,9 @@ Each slice grants free transmit buffers to the walker in the spine, and sends
 with them a mask of its peers that hold an unreserved credit. The walker gathers
 only for peers whose mask bit is set, and the credit is spent when the gather is
 issued, so a peer without credit never holds a buffer. For every granted buffer
-the walker issues one host read request, tagged with operation, slice and
-buffer, and passes the slice its gather work (peer, chunk, buffer and beat
-count). The DMA engine returns the data on the slice's own gather lane, in
+the walker passes the slice its gather work (peer, chunk, buffer and beat
+count) and then issues one host read request, tagged with operation, slice and
+buffer. The DMA engine returns the data on the slice's own gather lane, in
 request order for that lane. The slice writes the beats into staging and
 appends the buffer to the peer's send queue. Peers with a queued chunk are
 served in round-robin order. Each chunk is read out of staging onto the slice's
@@ -94,15 +96,21 @@ the start to all slices and begins to walk. At the start a slice takes the new
 operation number, clears every window (base 0, bitmap empty), zeroes its send
 credit counters, adds any credits banked for the new operation and empties the
 bank. It then sends a grant of ``CHUNKS_PER_PEER`` credits for the new operation
-to every one of its 16 peers. The slice also acknowledges the start through the
-mask's register stages, as a debit acknowledge for every peer, and the walker
-issues no gather until it has seen that acknowledge. This is needed because at
-the end of an operation every count is at ``CHUNKS_PER_PEER``, so the mask in
-the register stages still shows every bit set for a few cycles after the
-counters are zeroed.
+to every one of its 16 peers. The slice acknowledges the start with one debit
+acknowledge for each of its 16 peers, sent one a cycle in cycles without a
+debit acknowledge of its own, through the mask's register stages. The slice has
+no separate start acknowledge. The walker holds every peer from the start until
+that peer's acknowledge arrives. This is needed because at the end of an
+operation every count is at ``CHUNKS_PER_PEER``, so the mask in the register
+stages still shows every bit set for a few cycles after the counters are
+zeroed.
 
-A start is accepted only while no operation is active. An operation stays
-active until all of the following hold:
+A start is accepted only while no operation is active, and its number must
+differ from that of the last start since the core reset. A start that repeats
+the number ends with PSLVERR, because a slice banks only credits of the
+other number, and two starts with one number could lose a peer's grant. After a
+core reset either number may be used. An operation stays active until all of
+the following hold:
 
 * the walker has issued every gather of the operation,
 * every transmit buffer of every slice is free,
@@ -122,9 +130,9 @@ Credits
 A credit message for peer p carries a count and an operation number. The slice
 that owns p adds the count to p's send credits if the number is the current
 one, and to p's bank if it is the other one. Both counters saturate at
-``CHUNKS_PER_PEER`` and raise a sticky overflow flag if a message would take
-them past it. Until the first start after power-on or a core reset,
-``net_crin_ready`` is low and credit messages wait at the MAC, because a grant
+``CHUNKS_PER_PEER``. A message that would take either past it raises a sticky
+overflow flag and is counted in ``ERR_s``. Until the first start after
+power-on or a core reset, ``net_crin_ready`` is low and credit messages wait at the MAC, because a grant
 from a peer that started earlier would otherwise be lost and that peer's
 operation would never end. A credit message is therefore never dropped for
 arriving before a start.
@@ -209,7 +217,8 @@ Slice
    * - ``rx_scatter``
      - Scatter address requests to the walker, staging to host write lane
    * - ``stage_xbar``
-     - Eight half-requesters on eight banks, bank arbiters, read data return
+     - Two write and two read requesters, each split into an even-bank and an
+       odd-bank half, eight bank arbiters, read data return
    * - ``stage_bank`` (eight)
      - Bank address and data register, BIST collar, SRAM wrapper, read data
        register
@@ -238,8 +247,9 @@ Spine
    * - ``rx_steer``
      - Four-by-four receive crossbar, lane lock and ready for each slice
    * - ``lane_pipes``
-     - Registered gather, transmit and host write lanes between the pins and
-       the slices, gather request arbiter and credit router
+     - Two-entry skid registers on every gather, host write, transmit and
+       receive lane and on ``host_gq`` and ``net_crout``, gather request
+       arbiter and credit router
    * - ``mbist_ctrl``
      - March C- controller for all 34 SRAMs and their fail bits
    * - ``reset_sync``, ``sync_cell``, ``clock_gate``
@@ -247,14 +257,21 @@ Spine
        cells
 
 A walker per slice keeps a slice that has no free buffer from stalling the
-other three. Each walker visits its 16 peers in rounds and issues up to four
-chunks per peer on each visit.
+other three. Each walker serves its 16 peers in round-robin order, one gather
+per set mask bit, and keeps at most two gathers between the table job and the
+host read request.
+
+The lane skid registers keep every ready and valid at the pins in a flop of its
+own, so that the port reset and the BIST hold reach the pins directly. They are
+also the largest part of the spine (section Measured sizes).
 
 Sizes and margins
 =================
 
-The figures in this section are estimates of the plan. The runs that measure
-them are listed in section Sign-off.
+The figures in this section are derived from the rates, the SRAM and the
+synthesized netlists. A measured figure names the run that made it. Layout
+runs are those of the Runs record, and bench and synthesis figures are those of
+the README, section Targets and results.
 
 Throughput
 ----------
@@ -263,7 +280,7 @@ Each slice must carry one 128-bit beat per direction every 1.33 cycles, which
 is 0.75 beats a cycle. Across four slices this gives 4 × 128 bits × 0.75 ×
 1.0625 GHz = 408 Gb/s per direction. The workload run measures the cycles per
 1,000 beats on the slowest slice and direction, and 1,000 / 0.75 gives the
-limit of 1,333.
+limit of 1,333. The workload run of the sign-off bench measured 1,238.
 
 Staging buffers
 ---------------
@@ -288,15 +305,19 @@ Window and round trip
 ---------------------
 
 A slice sends 0.75 beats of 16 bytes a cycle, shared by its 16 peers, so each
-peer is served at 0.75 bytes a cycle. A window of 64 chunks of 256 bytes
-(16,384 bytes) lasts 16,384 / 0.75 = 21,800 cycles, or 20.6 us. A reserved
-credit is spent at gather issue, so the gather latency and the time in staging
-(about 1,000 cycles at the 800-cycle limit) come out of the window. The fabric
-round trip, from a chunk leaving to its credit returning, can therefore be
-about 20,800 cycles (19.6 us) before the rate drops.
+peer is served at 0.75 bytes a cycle. A window of ``CHUNKS_PER_PEER`` chunks of
+256 bytes lasts 256 × ``CHUNKS_PER_PEER`` / 0.75 cycles. At 32 chunks (8,192
+bytes) this is 8,192 / 0.75 = 10,923 cycles, or 10.3 us. A reserved credit is
+spent at gather issue, so the gather latency and the time in staging (about
+1,000 cycles at the 800-cycle limit) come out of the window. The fabric round
+trip, from a chunk leaving to its credit returning, can therefore be about
+10,923 - 1,000 = 9,900 cycles (9.3 us) before the rate drops.
 
 ``CHUNKS_PER_PEER`` moves the slice's size more than any other parameter,
-because every peer keeps one arrival bit per chunk of its window.
+because every peer keeps one arrival bit per chunk of its window. The slice was
+synthesized at each value that the RTL takes (Runs record, section Chunks per
+peer), and 32 is used because it is the value nearest the estimate of 27,000
+cells a slice.
 
 .. list-table::
    :header-rows: 1
@@ -305,18 +326,25 @@ because every peer keeps one arrival bit per chunk of its window.
      - Window
      - Round trip at full rate
      - Arrival bits per slice
-   * - 32
+     - Slice cells at synthesis
+   * - 32 (used)
      - 10,900 cycles (10.3 us)
      - 9,900 cycles (9.3 us)
      - 512
+     - 31,793
    * - 64
      - 21,800 cycles (20.6 us)
      - 20,800 cycles (19.6 us)
      - 1,024
+     - 34,308
    * - 128
      - 43,700 cycles (41.1 us)
      - 42,700 cycles (40.2 us)
      - 2,048
+     - 39,184
+
+The slice of the final RTL synthesizes to 31,667 cells at 32 (section Measured
+sizes).
 
 Credit counts are 8 bits wide, so every value of the range fits.
 
@@ -329,18 +357,24 @@ Word w of buffer b lies in bank (w + b) mod 8 at row 4b + floor(w / 8). A
 stream of beats therefore sweeps the banks two at a time, and two streams that
 collide once move on in different phases.
 
-The eight requesters are the low and high halves of four streams: gather write,
-transmit read, receive write and scatter read. At full rate the four streams
-make 4 × 0.75 × 2 = 6 half-word accesses a cycle against eight banks, which
-loads each bank to 75%. Each bank arbiter grants one half-requester a cycle in
-round-robin order and returns the grant in the same cycle, so a loser retries
-in the next cycle. The two halves of a stream run decoupled. Each carries its
-beat index, the leading half runs at most three beats ahead, and a four-entry
-buffer per half rejoins them. A read is issued only against free space in the
-stream's output buffer, so backpressure on a lane never loses returned data.
+Four streams use staging: gather write, receive write, transmit read and
+scatter read. The two words of a beat always lie on banks of opposite parity,
+so each stream is split into an even half, which carries the word that lies on
+an even bank, and an odd half. In an even buffer the low word is on the even
+bank, and in an odd buffer the high word. Bank b serves half b mod 2 of every
+stream, so each bank arbiter chooses among four requests. At full rate the four
+streams make 4 × 0.75 × 2 = 6 word accesses a cycle against eight banks, which
+loads each bank to 75%. Each bank arbiter grants one request a cycle in
+round-robin order, starting after the last requester it served, and returns the
+grant in the same cycle, so a loser retries in the next cycle. The two halves of
+a stream run decoupled. Each carries its beat index, the leading half runs at
+most three beats ahead, and a four-entry buffer per half rejoins them, putting
+the words back in low and high order. A read is issued only against free space
+in the stream's rejoin buffers, so backpressure on a lane never loses returned
+data.
 
 A read without conflict returns its data four cycles after the request, within
-the limit of five.
+the limit of five. The beat is offered to the reader in C4.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +391,7 @@ the limit of five.
      - The SRAM read data (218 ps after the clock) is captured in the bank's
        read data register.
    * - C3
-     - The return mux loads the requester's data register.
+     - The return mux loads the half's rejoin buffer.
 
 The grant loop spans the wire from the requester cluster to all eight banks,
 about 130 um or 90 ps at SS, which fits in one cycle. The collar muxes sit
@@ -371,12 +405,52 @@ uncertainty.
 Walker load
 -----------
 
-A visit costs three table reads and one multiply, and a scatter address costs
-two reads and one multiply. The four slices together need 4 × 0.047 = 0.19
-chunks a cycle in each direction. With four chunks per visit this is 0.047
-visits and 0.19 scatter addresses a cycle, or 0.047 × 3 + 0.19 × 2 = 0.52
-table reads and 0.23 multiplies a cycle. The table port is about half busy and
-the three-stage multiplier about a quarter.
+Every gather is one table job of three reads (stride, length and send base) and
+one multiply, and every scatter address is a job of two reads (stride and
+receive base) and one multiply. The four slices together need 4 × 0.047 = 0.19
+chunks a cycle in each direction, which is 0.19 × 3 + 0.19 × 2 = 0.94 table
+reads and 0.38 multiplies a cycle. The table port is therefore about 94% busy
+at full rate and the three-stage multiplier about 38%, so the table port leaves
+little margin. The workload figure above includes the walker.
+
+Measured sizes
+--------------
+
+Both levels were synthesized at ``CHUNKS_PER_PEER`` 32 (README, section Targets
+and results). The ceilings are the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - SRAMs
+     - Standard cell area
+     - Estimate
+     - Ceiling
+   * - ``a2a_slice``
+     - 31,667
+     - 10,916
+     - 8
+     - 5,277 um²
+     - 27,000
+     - 54,000
+   * - Spine (``a2a_top`` without its slices)
+     - 29,685
+     - 10,384
+     - 2
+     - 4,761 um²
+     - 17,000
+     - 34,000
+
+The slice is 17% above its estimate and the spine 75% above. Most of the
+spine's excess is in the lane skid registers, which hold two words for each of
+about 2,600 bits of the host and network lanes. Every bit has two flops, a
+select and the inverters that the inverting-output flops need. A count of the
+synthesized netlist of the top gives 5,200 flops and about 13,200 cells in the
+16 lane skid registers, and about 700 more cells in the skid registers of
+``host_gq`` and ``net_crout`` with their input selection.
 
 Memory BIST
 -----------
@@ -386,7 +460,8 @@ read and a write, and one read. On 256 addresses this is 2,560 cycles. All 34
 SRAMs run at once from one broadcast, so a full pass takes 2,560 cycles plus
 the depth of the broadcast pipeline, about 2,600 cycles, against the limit of
 5,000. The bist run reports the figure (``bist_cycles``), and ``BIST_CYCLES``
-holds it for software.
+holds it for software. The bist run of the sign-off bench measured 2,594
+cycles.
 
 Clocks, resets and modes
 ========================
@@ -542,31 +617,50 @@ Floorplan
                    north: host_gq_, host_gd_, host_wr_
         +------------------+-----------+------------------+
         | u_slice0 (MY)    | tables    | u_slice1 (R0)    |
-        | banks     pins > | walker    | < pins     banks |
-        |                  | CSR, BIST |                  |
-        +------------------+ lanes and +------------------+  channel <= 10 um
-        | u_slice2 (MY)    | clock     | u_slice3 (R0)    |
-        | banks     pins > | centre    | < pins     banks |
+        | banks     pins > | CSR, BIST | < pins     banks |
+        |                  |           |                  |
+        +------------------+ walker,   +------------------+  channel 8.64 um
+        | u_slice2 (MY)    | lanes and | u_slice3 (R0)    |
+        | banks     pins > | clock     | < pins     banks |
         |                  | rx_steer  |                  |
         +------------------+-----------+------------------+
    core_clk          south: net_tx_, net_rx_, net_cr*
 
 The four slices sit in mirrored pairs either side of a vertical spine, and the
 west slices are flipped (MY), so every slice has its pins on the edge that
-faces the spine. Plain channels between slices are at most 10 um wide.
+faces the spine. The channel between the north and south slices is 8.64 um
+tall. A soft blockage keeps the placer's cells out of it, and the clock trunk
+can still cross it.
 
 Outlines
 --------
 
-The slice is a tall 2:3 rectangle at 53% utilization, counted as standard
-cells and SRAMs over the core area. Its first estimate takes 27,000 cells at an
-average of about 0.175 um² (4,700 um²) and eight SRAMs of 702 um² (5,620 um²),
-10,300 um² in all. At 53% this needs 19,500 um², which is about 114 x 171 um.
-The outline is fixed at RTL freeze from the synthesized area.
+The slice is a tall 2:3 rectangle (width to height) at 53% utilization,
+counted as standard cells and SRAMs over the core area. The synthesized slice
+has 5,277 um² of standard cells and eight SRAMs of 16.72 x 42 um (5,618 um²),
+10,895 um² in all. At 53% this needs a core of 20,556 um², which at 2:3 is
+117.1 x 175.6 um. With a core margin of 1.08 um on every side, and the outline
+snapped to 0.432 um across (sites and M5 tracks) and 2.16 um up (rows and M4
+tracks), the slice would be 119.232 x 179.280 um.
 
-The die is about 290 x 355 um. Across, two slices of 114 um and a spine of
-about 50 um make 278 um, and the rest is edge margin for the pins. Down, two
-slices of 171 um and the 10 um channel make 352 um.
+The outline used is 123.552 x 185.760 um (run "32 chunks a peer"), 4.3 um
+wider, 6.5 um taller and 7% larger in area than that. The floorplan counts
+every flop at the size of the scan flop that replaces it in layout, which is
+0.073 um² more for each of the 10,916 flops (796 um²). It therefore sizes the
+core for 6,073 um² of standard cells, 11,691 um² in all, and 22,058 um² of core
+(121.3 x 181.9 um), which the margins and snapping take to 123.552 x 185.760
+um. The placed slice is at 54% utilization in that run.
+
+The die is 307.6 x 410.4 um (run "margins for the lanes"). Across, two slices
+of 123.552 um, a spine of 50.112 um and two side margins of 5.184 um make
+307.584 um. Down, two slices of 185.760 um, the 8.64 um channel, a south margin
+of 12.96 um and a north margin of 17.28 um make 410.4 um. The north and south
+margins hold the lane registers under the pins and the horizontal tracks that
+take the lanes into the spine. The north margin is 4.32 um taller, because the
+host lanes of all four slices enter the spine there beside the tables. Narrower
+margins overflowed global routing (Runs record, section Top overflow). On the
+slice outline from the synthesized area alone the die would be 298.9 x 397.4
+um.
 
 Slice layout
 ------------
@@ -580,10 +674,12 @@ and arbiter cluster sits at the mouth of the escape gap, about 130 um of route
 from the farthest bank register. The port registers line the spine-facing
 edge, and the other units fill the bands above and below the bank block.
 
-Slices route on M1 to M5 and have their power pins on M5. All 945 signal pins
-sit on the spine-facing edge on M4, grouped from north to south as below,
-with the clock pin at the middle of the edge. On the 171 um edge at the 48 nm
-M4 pitch the pins use about 27% of the tracks.
+Slices route signals on M2 to M5 and have their power pins on M5. The 944
+signal pins sit on the spine-facing edge on M4, grouped from north to south as
+below, and the clock pin sits at the middle of the edge. The pins span the
+edge from 2.16 um above its south end to 2.16 um below its north end, with 2 um
+between groups and 1 um either side of the clock pin. The 944 pins are
+therefore 0.184 um apart and use about 26% of the M4 tracks (48 nm pitch).
 
 .. list-table::
    :header-rows: 1
@@ -612,20 +708,33 @@ M4 pitch the pins use about 27% of the tracks.
 Spine layout
 ------------
 
-The spine is about 50 um wide. Its mid-line carries the north-south lane
-crossings (about 1,400 nets) and the clock centre. The two table SRAMs, the
-walker, the CSRs and the BIST controller therefore sit in its north quarter,
-near the host request pins, and the receive steering sits in its south quarter,
-near the network pins.
+The spine is 50.112 um wide. Its mid-line carries the north-south lane
+crossings (about 1,400 nets) and the clock centre, so the floorplan keeps
+units out of the middle with two placement regions. The north region holds the
+two table SRAMs, stacked on the centre line at the north end and facing west,
+with the CSRs and the BIST controller. The south region holds the receive
+steering. Each region is at least a quarter of the die tall (102.6 um), and
+taller where its registers and their logic need more room at the placement
+density. The lane registers are left free to sit in the margins under their
+pins.
+
+The walker is not in the north region but is left free in the spine. It serves
+the control pins of all four slices, and when it was held at the north end its
+paths to the south slices failed timing at placement.
 
 Top pins
 --------
 
-Host interfaces sit on the north edge, the network on the south edge, and APB
-and test on the west edge, with APB in its north half. ``core_clk`` enters at
-the southwest corner. The counts below are taken from the port tables of the
-Interface. Even on one layer at the 64 nm M7 pitch, the 290 um north and south
-edges have about 4,500 tracks each, so the pins use about 30% of them.
+Host interfaces sit on the north edge and the network on the south edge, on
+M7 with at least two tracks (128 nm) from pin to pin. Because the lanes end in the
+spine, each edge's pins take the shortest stretch of the edge, centred on the
+spine, that holds them with one slot in five left free for the M7 straps and
+the pin placer. This is 1,336 × 2 × 0.064 / 0.8 = 214 um of the north edge and
+1,366 × 2 × 0.064 / 0.8 = 219 um of the south edge, of 307.6 um. APB, the
+resets and test sit on the west edge on M6, in the order that the pin placer
+chooses. ``core_clk`` enters on the west edge on M6, 14.96 um above the
+southwest corner. The counts below are taken from the port tables of the
+Interface.
 
 .. list-table::
    :header-rows: 1
@@ -647,10 +756,15 @@ edges have about 4,500 tracks each, so the pins use about 30% of them.
 Power
 -----
 
-The top routes to M7, so it can cross the slices on M6 and M7. Its grid is M6
-and M7 straps fed where they cross an assumed NIC M8 grid with a 40 um pitch.
-Static IR drop is limited to 3% per rail. Because the drops of the two levels
-add, the specification's limits give 1% to the slice and 2% to the top (7 mV
+The slice's grid has M1 and M2 rails at a 0.54 um pitch and M5 straps at a
+5.4 um pitch, which also join the SRAMs' M4 supply bars, and its supply pins
+are on M5. The top routes signals on M2 to M7, so it can cross the slices on
+M6 and M7. Its grid adds M5 straps at a 5.4 um pitch, M6 straps at a 10.8 um
+pitch and M7 straps at a 20 um pitch, and it joins the slices' M5 supply pins
+from M6. The top's supply pins are its M7 straps, fed where they cross an
+assumed NIC M8 grid with a 40 um pitch whose straps alternate between VDD and
+VSS. Static IR drop is limited to 3% per rail. Because the drops of the two
+levels add, the specification's limits give 1% to the slice and 2% to the top (7 mV
 and 14 mV at the TT supply of 0.7 V). Each macro is taken at 1.5 mW at full
 rate. The SRAM Liberty view charges 1.345 pJ on each clock edge, which is
 2 × 1.345 pJ × 1.0625 GHz = 2.9 mW, so a drop analysis from the Liberty view
@@ -682,23 +796,52 @@ registers.
    * - ``apb_p*``
      - 4 ns of the 10 ns period
      -
-   * - ``test_si*``, ``test_so*`` (``shift`` only)
-     - 4 ns of the 10 ns shift period
-     -
+   * - ``test_si*``, ``test_so*``
+     - 4 ns of the 10 ns period in ``shift``, and 94 ps (10%) in the other
+       modes
+     - The scan ports are idle outside ``shift``.
 
 Other outputs drive 5 fF, and every input is driven by a
 ``BUFx2_ASAP7_75t_R``.
 
-Every slice port is registered at its pin, so the top keeps most of the period
-for the wire between a spine flop and the slice pin, which can be 200 um long.
-The slice constraints give every slice input an input delay of 75% of the
-period (706 ps) and every slice output an output delay of 75% (706 ps), both
-counted from the mean clock arrival at the slice's registers. The slice thus
-keeps 235 ps from its pin to the port register's D input, including setup and
-uncertainty, and 235 ps from the port register's clock to its pin. The top
-has 706 ps for clock to output, the wire and the skew between the two levels.
-These budgets are estimates of the plan, and flat timing with extracted
-parasitics of both levels confirms them.
+Every slice port is registered inside the slice within a few microns of its
+pin. The spine flops at the other end of the slice ports are clock tree leaves
+that are padded to the slice pin arrival plus the slice latency (section Clock
+tree), so both ends of a slice port path are clocked at the same mean arrival.
+The period is therefore shared between the levels with no clock offset. The
+top's share holds the spine flop's clock to output, up to 200 um of wire to
+the slice pin and the skew between the two levels, which may reach 100 ps. The
+slice's share holds only a few microns of wire and its port register's setup
+or clock to output. The slice constraints give every slice port, in every mode,
+60% of the period outside the slice and 40% inside it, counted from the mean
+clock arrival at the slice's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Outside the slice (input and output delay)
+     - Inside the slice
+   * - ``func``, ``bist``
+     - 565 ps
+     - 376 ps
+   * - ``shift``
+     - 6 ns
+     - 4 ns
+
+An input thus arrives 565 ps after the mean arrival, and the slice keeps
+376 ps from its pin to the port register's D input, setup and uncertainty
+included. An output must reach its pin within 376 ps, and the top keeps 565 ps
+from the pin to the spine flop. Of the top's 565 ps, the 100 ps of skew and the
+30 ps of setup uncertainty leave 435 ps for the spine flop's clock to output
+or setup and the wire, and 200 um of wire takes about 140 ps at the rate of the staging grant loop
+(90 ps for 130 um). In ``shift`` the top gives its scan ports 4 ns outside, and
+2 ns remain for the wire from the top's scan pins to the slice pins.
+
+With these budgets and estimated wires, placement ended with a worst setup
+slack of +79.8 ps on the slice (run "32 chunks a peer") and +31.95 ps on the
+top (run "margins for the lanes"). Flat timing with extracted parasitics of
+both levels has not been run.
 
 Verification
 ============
