@@ -9,6 +9,9 @@ SIGNOFF ?= signoff
 
 THREADS ?= 4
 
+# Router commands that the layout scripts reach through named steps
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+
 # Synthesis
 SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_DIR ?= build/synth
