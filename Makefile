@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/eq_placed.mk
 include flow/flow.mk
+include flow/backend.mk
 include flow/ci.mk
 include tb/bench.mk
 include model/murphi/model.mk
@@ -34,19 +35,29 @@ signoff-ci-a2a_slice signoff-ci-a2a_top: signoff-ci-%:
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$*.ci
 
 # Constraints and taps before routing: the slice on its placed layout, the top on its netlist
+# Sign-off takes a DEF here. The slice is never placed from this target: CI places it in an earlier
+# step, and a DEF older than its database is refused.
+EARLY_OUT ?= build/signoff_early
+EARLY_DEF_a2a_slice ?= $(PNR_DIR)/a2a_slice/2_place.def
+EARLY_NETLIST_a2a_top ?= $(SYNTH_DIR)/a2a_top/netlist.v
+
 early: early-a2a_slice early-a2a_top
 
-early-a2a_slice: $(PNR_DIR)/a2a_slice/2_place.odb
-	@echo "ci: early sign-off of a2a_slice on $(PNR_DIR)/a2a_slice/2_place.def"
-	@$(SIGNOFF) run signoff/a2a_slice.toml --early $(PNR_DIR)/a2a_slice/2_place.def --out $(SIGNOFF_OUT)/a2a_slice.early
+early-a2a_slice:
+	@test -f $(EARLY_DEF_a2a_slice) || { echo "ci: no placed layout $(EARLY_DEF_a2a_slice)"; exit 1; }
+	@test ! $(basename $(EARLY_DEF_a2a_slice)).odb -nt $(EARLY_DEF_a2a_slice) \
+	  || { echo "ci: $(EARLY_DEF_a2a_slice) is older than its database"; exit 1; }
+	@echo "ci: early sign-off of a2a_slice on $(EARLY_DEF_a2a_slice), reports in $(EARLY_OUT)/a2a_slice"
+	@$(SIGNOFF) run signoff/a2a_slice.toml --early $(EARLY_DEF_a2a_slice) -j $(THREADS) --out $(EARLY_OUT)/a2a_slice
 
-early-a2a_top: $(SYNTH_DIR)/a2a_top/netlist.v
-	@echo "ci: early sign-off of a2a_top on $(SYNTH_DIR)/a2a_top/netlist.v"
-	@$(SIGNOFF) run signoff/a2a_top.toml --early $(SYNTH_DIR)/a2a_top/netlist.v --out $(SIGNOFF_OUT)/a2a_top.early
+early-a2a_top: $(EARLY_NETLIST_a2a_top)
+	@echo "ci: early sign-off of a2a_top on $(EARLY_NETLIST_a2a_top), reports in $(EARLY_OUT)/a2a_top"
+	@$(SIGNOFF) run signoff/a2a_top.toml --early $(EARLY_NETLIST_a2a_top) -j $(THREADS) --out $(EARLY_OUT)/a2a_top
 
 # Everything that continuous integration runs, with a count at the end
 CI_STEPS := slice_smoke spine_smoke signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \
-  pnr-a2a_slice-place ci-checks-a2a_slice
+  pnr-a2a_slice-place ci-checks-a2a_slice eq-placed-a2a_slice pnr-check-a2a_slice pnr-check-negative-a2a_slice \
+  early-a2a_slice synth-a2a_top early-a2a_top
 
 ci:
 	@passed=0; failed=0; failures=""; \

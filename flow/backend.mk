@@ -5,75 +5,91 @@ include flow/flow.mk
 endif
 
 KLAYOUT ?= klayout
-VIEWS_DIR ?= build/views
 BACKEND_CORNERS = slow fast
-PNR_ROUTE_PICTURE_RESOLUTION = 0.5
+PNR_ROUTE_PICTURE_RESOLUTION_a2a_slice = 0.5
+PNR_ROUTE_PICTURE_RESOLUTION_a2a_top = 0.25
+BACKEND_STAGES = 3_cts 4_route 5_final
 
 # Inputs of each stage
 # Stage stamps hold the hash of these files, the thread count and the tool versions, as the
 # placement stamps do.
-BACKEND_COMMON_a2a_slice = $(PNR_SDC_FILES_a2a_slice) flow/common/corners.tcl flow/common/reports.tcl \
+BACKEND_COMMON_a2a_slice = $(PNR_SDC_FILES_a2a_slice) flow/common/corners.tcl flow/common/reports.tcl $(PNR_HOOKS) \
   flow/a2a_slice/settings.tcl flow/a2a_slice/backend_settings.tcl
-BACKEND_INPUTS_3_cts = $(PNR_DIR)/a2a_slice/2_place.sha256 $(BACKEND_COMMON_a2a_slice) flow/common/cts.tcl
-BACKEND_INPUTS_4_route = $(PNR_DIR)/a2a_slice/3_cts.sha256 $(BACKEND_COMMON_a2a_slice) flow/common/route.tcl
-BACKEND_INPUTS_5_final = $(PNR_DIR)/a2a_slice/4_route.sha256 $(BACKEND_COMMON_a2a_slice) \
+BACKEND_COMMON_a2a_top = $(PNR_SDC_FILES_a2a_top) flow/common/corners.tcl flow/common/reports.tcl $(PNR_HOOKS) \
+  flow/a2a_top/settings.tcl flow/a2a_top/backend_settings.tcl $(SLICE_VIEWS) $(SLICE_LEF) $(SLICE_GDS)
+BACKEND_CTS_SCRIPT_a2a_slice = flow/common/cts.tcl flow/common/macro_clock.tcl
+BACKEND_CTS_SCRIPT_a2a_top = flow/a2a_top/cts.tcl flow/common/macro_clock.tcl
+BACKEND_INPUTS_3_cts = $(PNR_DIR)/$(1)/2_place.sha256 $(BACKEND_COMMON_$(1)) $(BACKEND_CTS_SCRIPT_$(1))
+BACKEND_INPUTS_4_route = $(PNR_DIR)/$(1)/3_cts.sha256 $(BACKEND_COMMON_$(1)) flow/common/route.tcl
+BACKEND_INPUTS_5_final = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) \
   flow/common/finish.tcl flow/common/gds_merge.py
-BACKEND_INPUTS_views = $(PNR_DIR)/a2a_slice/5_final.sha256 $(BACKEND_COMMON_a2a_slice) flow/a2a_slice/views.tcl
-BACKEND_STAMPS = $(foreach stage,3_cts 4_route 5_final views,$(PNR_DIR)/a2a_slice/$(stage).sha256)
+BACKEND_INPUTS_views = $(PNR_DIR)/$(1)/5_final.sha256 $(BACKEND_COMMON_$(1)) flow/a2a_slice/views.tcl
+BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(PNR_DIR)/$(level)/$(stage).sha256)) \
+  $(PNR_DIR)/a2a_slice/views.sha256
 
-backend_environment = $(call pnr_environment,$(1)) KLAYOUT=$(KLAYOUT) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/$(1)
+# The top reads the slice's views at each corner, and its abstract and layout
+backend_environment = $(call pnr_environment,$(1)) KLAYOUT=$(KLAYOUT) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/$(1) \
+  $(if $(filter a2a_top,$(1)),BLOCK_VIEWS="slow $(CURDIR)/$(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib fast $(CURDIR)/$(VIEWS_DIR)/a2a_slice/a2a_slice_ff.lib" \
+  BLOCK_GDS=$(CURDIR)/$(SLICE_GDS))
 
-.PHONY: backend-stamps pnr-a2a_slice-backend pnr-a2a_slice-cts pnr-a2a_slice-route pnr-a2a_slice-final \
-  pnr-a2a_slice-views pnr-a2a_slice-route-picture
-.PRECIOUS: $(BACKEND_STAMPS) $(PNR_DIR)/a2a_slice/3_cts.odb $(PNR_DIR)/a2a_slice/4_route.odb $(PNR_DIR)/a2a_slice/5_final.odb
+.PHONY: backend-stamps $(foreach level,$(PNR_LEVELS),pnr-$(level)-backend pnr-$(level)-cts pnr-$(level)-route \
+  pnr-$(level)-final pnr-$(level)-route-picture) pnr-a2a_slice-views
+.PRECIOUS: $(BACKEND_STAMPS) $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(PNR_DIR)/$(level)/$(stage).odb))
 
 pnr-a2a_slice-backend: pnr-a2a_slice-views pnr-a2a_slice-route-picture
-pnr-a2a_slice-cts: $(PNR_DIR)/a2a_slice/3_cts.odb
-pnr-a2a_slice-route: $(PNR_DIR)/a2a_slice/4_route.odb
-pnr-a2a_slice-final: $(PNR_DIR)/a2a_slice/5_final.odb
-pnr-a2a_slice-views: $(foreach process,ss tt ff,$(VIEWS_DIR)/a2a_slice/a2a_slice_$(process).lib)
-pnr-a2a_slice-route-picture: $(PNR_DIR)/a2a_slice/a2a_slice_route_small.png
+pnr-a2a_top-backend: pnr-a2a_top-final pnr-a2a_top-route-picture
+$(foreach level,$(PNR_LEVELS),pnr-$(level)-cts): pnr-%-cts: $(PNR_DIR)/%/3_cts.odb
+$(foreach level,$(PNR_LEVELS),pnr-$(level)-route): pnr-%-route: $(PNR_DIR)/%/4_route.odb
+$(foreach level,$(PNR_LEVELS),pnr-$(level)-final): pnr-%-final: $(PNR_DIR)/%/5_final.odb
+$(foreach level,$(PNR_LEVELS),pnr-$(level)-route-picture): pnr-%-route-picture: $(PNR_DIR)/%/route_small.png
+pnr-a2a_slice-views: $(SLICE_VIEWS)
 
 # Stamp the inputs of a stage by content
-$(BACKEND_STAMPS): $(PNR_DIR)/a2a_slice/%.sha256: backend-stamps
+$(BACKEND_STAMPS): $(PNR_DIR)/%.sha256: backend-stamps
 	@mkdir -p $(@D)
-	@{ sha256sum $(BACKEND_INPUTS_$*); echo "threads $(THREADS)"; $(PNR) -version; $(KLAYOUT) -v; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "pnr: a2a_slice $* inputs changed"; fi
+	@{ sha256sum $(call BACKEND_INPUTS_$(notdir $*),$(notdir $(@D))); echo "threads $(PNR_THREADS)"; $(PNR) -version; \
+	  $(KLAYOUT) -v; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "pnr: $* inputs changed"; fi
 
 backend-stamps:
 
 # Stamps need the files that they hash
+# These are plain rules, since a second pattern rule would change the stem that the stamp reads.
 $(PNR_DIR)/a2a_slice/3_cts.sha256: $(PNR_DIR)/a2a_slice/2_place.odb
 $(PNR_DIR)/a2a_slice/4_route.sha256: $(PNR_DIR)/a2a_slice/3_cts.odb
 $(PNR_DIR)/a2a_slice/5_final.sha256: $(PNR_DIR)/a2a_slice/4_route.odb
+$(PNR_DIR)/a2a_top/3_cts.sha256: $(PNR_DIR)/a2a_top/2_place.odb
+$(PNR_DIR)/a2a_top/4_route.sha256: $(PNR_DIR)/a2a_top/3_cts.odb
+$(PNR_DIR)/a2a_top/5_final.sha256: $(PNR_DIR)/a2a_top/4_route.odb
 $(PNR_DIR)/a2a_slice/views.sha256: $(PNR_DIR)/a2a_slice/5_final.odb
+$(PNR_DIR)/a2a_top/3_cts.sha256: $(SLICE_VIEWS) $(SLICE_GDS)
 
 # Clock tree, timing repair at the slow and fast corners
-$(PNR_DIR)/a2a_slice/3_cts.odb: $(PNR_DIR)/a2a_slice/3_cts.sha256
-	@echo "pnr: a2a_slice clock tree, log in $(PNR_DIR)/a2a_slice/3_cts.log"
-	@$(call backend_environment,a2a_slice) CORNERS="$(BACKEND_CORNERS)" \
-	  $(PNR) -exit flow/common/cts.tcl > $(PNR_DIR)/a2a_slice/3_cts.log 2>&1 \
-	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_slice/3_cts.log; exit 1; }
-	@grep -E '^cts: (tree|repaired|mean)' $(PNR_DIR)/a2a_slice/3_cts.log
+$(PNR_DIR)/%/3_cts.odb: $(PNR_DIR)/%/3_cts.sha256
+	@echo "pnr: $* clock tree, log in $(PNR_DIR)/$*/3_cts.log"
+	@$(call backend_environment,$*) CORNERS="$(BACKEND_CORNERS)" \
+	  $(PNR) -exit $(firstword $(BACKEND_CTS_SCRIPT_$*)) > $(PNR_DIR)/$*/3_cts.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_DIR)/$*/3_cts.log; exit 1; }
+	@grep -E '^cts: (tree|repaired|mean|slice|spine|trunk)' $(PNR_DIR)/$*/3_cts.log
 
 # Global and detailed routing and fill
-$(PNR_DIR)/a2a_slice/4_route.odb: $(PNR_DIR)/a2a_slice/4_route.sha256
-	@echo "pnr: a2a_slice routing, log in $(PNR_DIR)/a2a_slice/4_route.log"
-	@$(call backend_environment,a2a_slice) CORNERS="$(BACKEND_CORNERS)" \
-	  $(PNR) -exit flow/common/route.tcl > $(PNR_DIR)/a2a_slice/4_route.log 2>&1 \
-	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_slice/4_route.log; exit 1; }
-	@grep -E '^route: .*(wns|violations|insertion|skew|SRAM)' $(PNR_DIR)/a2a_slice/4_route.log
-	@grep -h 'GRT-9011' $(PNR_DIR)/a2a_slice/4_route.log || true
+$(PNR_DIR)/%/4_route.odb: $(PNR_DIR)/%/4_route.sha256
+	@echo "pnr: $* routing, log in $(PNR_DIR)/$*/4_route.log"
+	@$(call backend_environment,$*) CORNERS="$(BACKEND_CORNERS)" \
+	  $(PNR) -exit flow/common/route.tcl > $(PNR_DIR)/$*/4_route.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_DIR)/$*/4_route.log; exit 1; }
+	@grep -E '^route: .*(wns|violations|insertion|skew|SRAM)' $(PNR_DIR)/$*/4_route.log
+	@grep -h 'GRT-9011' $(PNR_DIR)/$*/4_route.log || true
 
-# Final database, DEF and GDS
-$(PNR_DIR)/a2a_slice/5_final.odb: $(PNR_DIR)/a2a_slice/5_final.sha256
-	@echo "pnr: a2a_slice final layout, log in $(PNR_DIR)/a2a_slice/5_final.log"
-	@$(call backend_environment,a2a_slice) CORNERS="$(BACKEND_CORNERS)" \
-	  $(PNR) -exit flow/common/finish.tcl > $(PNR_DIR)/a2a_slice/5_final.log 2>&1 \
-	  || { rm -f $@ $(PNR_DIR)/a2a_slice/5_final.gds; tail -20 $(PNR_DIR)/a2a_slice/5_final.log; exit 1; }
-	@grep -E '^(final|gds):' $(PNR_DIR)/a2a_slice/5_final.log
+# Final database, DEF, netlist, SPEF and GDS
+$(PNR_DIR)/%/5_final.odb: $(PNR_DIR)/%/5_final.sha256
+	@echo "pnr: $* final layout, log in $(PNR_DIR)/$*/5_final.log"
+	@$(call backend_environment,$*) CORNERS="$(BACKEND_CORNERS)" \
+	  $(PNR) -exit flow/common/finish.tcl > $(PNR_DIR)/$*/5_final.log 2>&1 \
+	  || { rm -f $@ $(PNR_DIR)/$*/5_final.gds; tail -20 $(PNR_DIR)/$*/5_final.log; exit 1; }
+	@grep -E '^(final|gds):' $(PNR_DIR)/$*/5_final.log
 
-# Abstract and timing views, one corner a run
+# Abstract and timing views of the slice, one corner a run
 # The slow run also writes the abstract.
 view_corner_ss = slow
 view_corner_tt = typical
@@ -82,15 +98,19 @@ $(VIEWS_DIR)/a2a_slice/a2a_slice_%.lib: $(PNR_DIR)/a2a_slice/views.sha256
 	@mkdir -p $(@D)
 	@echo "pnr: a2a_slice $(view_corner_$*) view, log in $(@D)/views_$*.log"
 	@$(call backend_environment,a2a_slice) CORNERS="$(view_corner_$*)" \
-	  $(if $(filter ss,$*),ABSTRACT_LEF=$(CURDIR)/$(PNR_DIR)/a2a_slice/a2a_slice.lef) \
+	  $(if $(filter ss,$*),ABSTRACT_LEF=$(CURDIR)/$(SLICE_LEF)) \
 	  $(PNR) -exit flow/a2a_slice/views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(@D)/views_$*.log; exit 1; }
 	@grep -E '^views:' $(@D)/views_$*.log
 
-# Small picture of the routed slice
-$(PNR_DIR)/a2a_slice/a2a_slice_route_small.png: $(PNR_DIR)/a2a_slice/5_final.odb flow/common/route_picture.tcl
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) PICTURE_DEF=$(PNR_DIR)/a2a_slice/5_final.def \
-	  PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PNR_ROUTE_PICTURE_RESOLUTION) \
-	  $(VIEWER) -exit -no_init flow/common/route_picture.tcl > $(PNR_DIR)/a2a_slice/route_picture.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/a2a_slice/route_picture.log; exit 1; }
+$(SLICE_LEF): $(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib
+$(SLICE_GDS): $(PNR_DIR)/a2a_slice/5_final.odb
+
+# Small picture of the routed layout
+$(PNR_DIR)/%/route_small.png: $(PNR_DIR)/%/5_final.odb flow/common/route_picture.tcl
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) PICTURE_DEF=$(PNR_DIR)/$*/5_final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PNR_ROUTE_PICTURE_RESOLUTION_$*) \
+	  $(if $(filter a2a_top,$*),BLOCK_LEFS=$(SLICE_LEF)) \
+	  $(VIEWER) -exit -no_init flow/common/route_picture.tcl > $(PNR_DIR)/$*/route_picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$*/route_picture.log; exit 1; }
 	@echo "pnr: picture $@, $$(stat -c %s $@) bytes"

@@ -5,6 +5,14 @@ include tools/tools.mk
 endif
 
 PNR_DIR ?= build/pnr
+# Layout runs repeat exactly only at one thread count, so it is fixed here and not taken from THREADS
+PNR_THREADS := 8
+
+# The slice's hand-off views, which the top reads
+VIEWS_DIR ?= build/views
+SLICE_VIEWS = $(foreach process,ss tt ff,$(VIEWS_DIR)/a2a_slice/a2a_slice_$(process).lib)
+SLICE_LEF = $(PNR_DIR)/a2a_slice/a2a_slice.lef
+SLICE_GDS = $(PNR_DIR)/a2a_slice/5_final.gds
 PNR_LEVELS = a2a_slice a2a_top
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PNR_PICTURE_RESOLUTION_a2a_slice = 0.25
@@ -21,24 +29,22 @@ PNR_NETLIST_a2a_top = build/synth/a2a_top/netlist.v
 PNR_SDC_FILES_a2a_slice = $(sort $(wildcard constraints/a2a_slice/*.sdc))
 PNR_SDC_FILES_a2a_top = $(sort $(wildcard constraints/a2a_top/*.sdc))
 PNR_FLOORPLAN_INPUTS_a2a_slice = $(PNR_NETLIST_a2a_slice) $(PNR_SDC_FILES_a2a_slice) \
-  flow/common/setup.tcl flow/common/scan_swap.tcl flow/a2a_slice/settings.tcl flow/a2a_slice/floorplan.tcl
-PNR_FLOORPLAN_INPUTS_a2a_top = $(PNR_NETLIST_a2a_top) $(PNR_SDC_FILES_a2a_top) $(PNR_DIR)/a2a_slice/a2a_slice.lef \
-  flow/common/setup.tcl flow/common/scan_swap.tcl flow/a2a_top/settings.tcl flow/a2a_top/floorplan.tcl
+  flow/common/setup.tcl flow/common/scan_swap.tcl flow/a2a_slice/settings.tcl flow/a2a_slice/floorplan.tcl $(PNR_HOOKS)
+PNR_FLOORPLAN_INPUTS_a2a_top = $(PNR_NETLIST_a2a_top) $(PNR_SDC_FILES_a2a_top) $(SLICE_LEF) \
+  flow/common/setup.tcl flow/common/scan_swap.tcl flow/a2a_top/settings.tcl flow/a2a_top/floorplan.tcl $(PNR_HOOKS)
 PNR_PLACE_INPUTS_a2a_slice = $(PNR_DIR)/a2a_slice/1_floorplan.sha256 $(PNR_SDC_FILES_a2a_slice) \
-  flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/a2a_slice/settings.tcl
-PNR_VIEW_INPUTS_a2a_slice = $(PNR_DIR)/a2a_slice/2_place.sha256 $(PNR_SDC_FILES_a2a_slice) \
-  flow/common/setup.tcl flow/a2a_slice/settings.tcl flow/a2a_slice/timing_view.tcl
-PNR_PLACE_INPUTS_a2a_top = $(PNR_DIR)/a2a_top/1_floorplan.sha256 $(PNR_SDC_FILES_a2a_top) $(PNR_DIR)/a2a_slice/a2a_slice.lib \
-  flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/a2a_top/settings.tcl
+  flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/a2a_slice/settings.tcl $(PNR_HOOKS)
+PNR_PLACE_INPUTS_a2a_top = $(PNR_DIR)/a2a_top/1_floorplan.sha256 $(PNR_SDC_FILES_a2a_top) $(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib \
+  flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/a2a_top/settings.tcl $(PNR_HOOKS)
 
 # Environment of the layout scripts
 pnr_environment = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PNR_PLATFORM) LEVEL=$(1) \
-  RESULTS_DIR=$(CURDIR)/$(PNR_DIR)/$(1) THREADS=$(THREADS) \
-  NETLIST=$(CURDIR)/$(PNR_NETLIST_$(1)) SDC=$(CURDIR)/constraints/$(1)/func.sdc \
-  $(if $(filter a2a_top,$(1)),BLOCK_LEFS=$(CURDIR)/$(PNR_DIR)/a2a_slice/a2a_slice.lef)
+  RESULTS_DIR=$(CURDIR)/$(PNR_DIR)/$(1) THREADS=$(PNR_THREADS) PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS) \
+  NETLIST=$(CURDIR)/$(PNR_NETLIST_$(1)) SDC=$(CURDIR)/constraints/$(1)/layout.sdc \
+  $(if $(filter a2a_top,$(1)),BLOCK_LEFS=$(CURDIR)/$(SLICE_LEF))
 
 .PHONY: pnr pnr-stamps pnr-check $(foreach level,$(PNR_LEVELS),pnr-$(level) pnr-$(level)-floorplan pnr-$(level)-place pnr-$(level)-picture)
-.PRECIOUS: $(PNR_DIR)/%.sha256 $(PNR_DIR)/%/1_floorplan.odb $(PNR_DIR)/%/2_place.odb $(PNR_DIR)/a2a_slice/a2a_slice.lib
+.PRECIOUS: $(PNR_DIR)/%.sha256 $(PNR_DIR)/%/1_floorplan.odb $(PNR_DIR)/%/2_place.odb
 
 pnr: $(foreach level,$(PNR_LEVELS),pnr-$(level))
 
@@ -53,7 +59,7 @@ $(foreach level,$(PNR_LEVELS),pnr-$(level)-picture): pnr-%-picture: $(PNR_DIR)/%
 # Stamp the inputs of a stage by content
 $(PNR_DIR)/%.sha256: pnr-stamps
 	@mkdir -p $(@D)
-	@{ sha256sum $(PNR_$(call pnr_stage,$*)_INPUTS_$(notdir $(@D))); echo "threads $(THREADS)"; $(PNR) -version; } > $@.new
+	@{ sha256sum $(PNR_$(call pnr_stage,$*)_INPUTS_$(notdir $(@D))); echo "threads $(PNR_THREADS)"; $(PNR) -version; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "pnr: $* inputs changed"; fi
 
 pnr_stage = $(if $(findstring floorplan,$(1)),FLOORPLAN,$(if $(findstring view,$(1)),VIEW,PLACE))
@@ -64,8 +70,7 @@ pnr-stamps:
 $(PNR_DIR)/a2a_slice/1_floorplan.sha256: $(PNR_NETLIST_a2a_slice)
 $(PNR_DIR)/a2a_top/1_floorplan.sha256: $(PNR_NETLIST_a2a_top) $(PNR_DIR)/a2a_slice/1_floorplan.odb
 $(PNR_DIR)/a2a_slice/2_place.sha256: $(PNR_DIR)/a2a_slice/1_floorplan.odb
-$(PNR_DIR)/a2a_top/2_place.sha256: $(PNR_DIR)/a2a_top/1_floorplan.odb $(PNR_DIR)/a2a_slice/a2a_slice.lib
-$(PNR_DIR)/a2a_slice/timing_view.sha256: $(PNR_DIR)/a2a_slice/2_place.odb
+$(PNR_DIR)/a2a_top/2_place.sha256: $(PNR_DIR)/a2a_top/1_floorplan.odb $(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib
 
 # Floorplan, power grid and scan flops
 $(PNR_DIR)/%/1_floorplan.odb: $(PNR_DIR)/%/1_floorplan.sha256
@@ -77,24 +82,18 @@ $(PNR_DIR)/%/1_floorplan.odb: $(PNR_DIR)/%/1_floorplan.sha256
 # Global placement, scan stitching and detailed placement
 $(PNR_DIR)/%/2_place.odb: $(PNR_DIR)/%/2_place.sha256
 	@echo "pnr: $* placement, log in $(PNR_DIR)/$*/2_place.log"
-	@$(call pnr_environment,$*) $(if $(filter a2a_top,$*),BLOCK_LIBS=$(CURDIR)/$(PNR_DIR)/a2a_slice/a2a_slice.lib) \
+	@$(call pnr_environment,$*) $(if $(filter a2a_top,$*),BLOCK_LIBS=$(CURDIR)/$(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib) \
 	  $(PNR) -exit flow/common/place.tcl > $(PNR_DIR)/$*/2_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/$*/2_place.log; exit 1; }
 	@grep -E '^(place|scan):' $(PNR_DIR)/$*/2_place.log
 	@sed -n '/^Design area/,/^----/p' $(PNR_DIR)/$*/2_place.rpt | head -3
 	@grep -h 'GRT-9011' $(PNR_DIR)/$*/2_place.log || true
 
-# Timing view of the placed slice for the top
-$(PNR_DIR)/a2a_slice/a2a_slice.lib: $(PNR_DIR)/a2a_slice/timing_view.sha256
-	@echo "pnr: a2a_slice timing view, log in $(PNR_DIR)/a2a_slice/timing_view.log"
-	@$(call pnr_environment,a2a_slice) $(PNR) -exit flow/a2a_slice/timing_view.tcl > $(PNR_DIR)/a2a_slice/timing_view.log 2>&1 \
-	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_slice/timing_view.log; exit 1; }
-
 # Picture of the placed layout
 $(PNR_DIR)/%/2_place.png: $(PNR_DIR)/%/2_place.odb flow/common/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) PICTURE_DEF=$(PNR_DIR)/$*/2_place.def \
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PNR_PICTURE_RESOLUTION_$*) \
-	  $(if $(filter a2a_top,$*),BLOCK_LEFS=$(PNR_DIR)/a2a_slice/a2a_slice.lef) \
+	  $(if $(filter a2a_top,$*),BLOCK_LEFS=$(SLICE_LEF)) \
 	  $(VIEWER) -exit -no_init flow/common/picture.tcl > $(PNR_DIR)/$*/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$*/picture.log; exit 1; }
 	@echo "pnr: picture $@"

@@ -438,6 +438,41 @@ if {[catch {
   check scan_coverage [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops on a chain"
   check scan_enable [expr {$enable_ok == $scan_flops && $scan_flops > 0}] "$enable_ok of $scan_flops scan enables driven from test_se"
   check clock_gate_enable [expr {$gates_ok == $gates}] "$gates_ok of $gates clock gate test enables driven from test_se"
+
+  # Check that no cell drives only nets that nothing reads, such as the old driver of a stitched scan output
+  set unread {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    set outputs 0
+    set read 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        incr read
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr read
+          break
+        }
+      }
+    }
+    if {$outputs > 0 && $read == 0} {
+      lappend unread "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  check unread_cells [expr {[llength $unread] == 0}] \
+    "[llength $unread] cells drive nothing[expr {[llength $unread] ? ", such as [lrange $unread 0 3]" : ""}]"
 } message]} {
   puts "check: FAIL $level could not be checked: $message"
   incr failures

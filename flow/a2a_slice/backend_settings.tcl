@@ -10,6 +10,9 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_max_slew 60
 set clock_ndr half
+# Build the tree for skew alone: left to weigh data paths, the builder held the 151 registers
+# behind one staging write gate 80 ps late, which the top's skew budget cannot take.
+set clock_tree_options {-no_timing}
 set insertion_window {230 270}
 
 # Aim the placement estimate of the mean insertion delay at the slow corner a little above the

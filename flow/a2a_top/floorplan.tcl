@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/a2a_top/settings.tcl
 # Read the netlist
 read_verilog $::env(NETLIST)
 link_design $design
+layout_keep_logic
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -3,6 +3,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
+source $::env(PNR_HOOKS)
 set corners $::env(CORNERS)
 puts "corners: $::env(LEVEL), $corners, $::env(THREADS) threads"
 
@@ -15,6 +16,11 @@ foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
 
 # Read each corner's cells and the SRAM
 # The SRAM has a typical view only, which serves every corner; the constraints derate it.
@@ -27,4 +33,7 @@ foreach corner $corners {
     }
   }
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+  if {[info exists ::env(BLOCK_VIEWS)] && [dict exists $::env(BLOCK_VIEWS) $corner]} {
+    read_liberty -corner $corner [dict get $::env(BLOCK_VIEWS) $corner]
+  }
 }

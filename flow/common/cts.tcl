@@ -2,11 +2,13 @@
 
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/macro_clock.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 
 # Read the placement
 read_db $results_dir/2_place.odb
+layout_keep_logic
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -47,27 +49,13 @@ puts "cts: [llength $free_registers] registers on the free clock"
 # Build the tree
 puts "cts: clock tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr {*}$clock_tree_options
 
-# Hang each SRAM on the leaf net of its nearest free register
+# Give each SRAM its own branch beside its nearest free register's leaf
 foreach inst $srams {
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set nearest ""
-  set best 1e30
-  foreach register $free_registers {
-    lassign [[$register findITerm CLK] getAvgXY] found register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $register
-    }
-  }
-  set net [[$nearest findITerm CLK] getNet]
-  $pin connect $net
-  puts [format "cts: %s clock on %s, %.1f um from %s" [$inst getName] [$net getName] \
-    [expr {double($best) / [$block getDbUnitsPerMicron]}] [$nearest getName]]
+  hang_macro_clock [$inst findITerm clk] $free_registers
 }
+detailed_placement
 
 # Read the constraints again, so that port budgets follow the tree
 estimate_parasitics -placement

@@ -22,12 +22,18 @@ foreach vt {R L SL} {
   lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 lappend lef_files $platform_dir/lef/$sram_master.lef
+if {[info exists ::env(BLOCK_LEFS)]} {
+  lappend lef_files {*}$::env(BLOCK_LEFS)
+}
 set cell_gds_files [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 set env(MERGE_DEF) $results_dir/5_final.def
 set env(MERGE_GDS) $results_dir/5_final.gds
 set env(MERGE_TOP) $design
 set env(MERGE_LEFS) $lef_files
 set env(MERGE_CELL_GDS) $cell_gds_files
+if {[info exists ::env(BLOCK_GDS)]} {
+  set env(MERGE_BLOCK_GDS) $::env(BLOCK_GDS)
+}
 # The platform ships no layout of the SRAM, so it stays an empty cell on its abstract.
 set env(MERGE_ALLOW_EMPTY) $sram_master
 puts [exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/gds_merge.py 2>@1]
@@ -52,7 +58,11 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# Hold the routed insertion delay to its window at the slow corner
+# Hold the routed insertion delay of a hardened block to its window at the slow corner
+if {![info exists insertion_window]} {
+  puts "final: done"
+  exit
+}
 lassign $insertion_window low high
 set mean [dict get $insertion slow]
 if {$mean < $low || $mean > $high} {

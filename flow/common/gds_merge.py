@@ -38,6 +38,15 @@ for path in cell_gds_files:
     layout.read(path)
     print(f"gds: read {path}")
 
+# Fill the hardened blocks from their own GDS, whose standard cells replace the same cells
+block_gds = os.environ.get("MERGE_BLOCK_GDS", "")
+if block_gds:
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in block_gds.split():
+        layout.read(path, block_options)
+        print(f"gds: read {path}")
+
 # Copy the design's own tree, which leaves the unused library cells behind
 merged = pya.Layout()
 merged.dbu = layout.dbu

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 # Read the floorplan
 read_db $results_dir/1_floorplan.odb
+layout_keep_logic
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -19,6 +20,10 @@ write_db $results_dir/2_1_global.odb
 
 # Stitch the scan chains
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# Buffer the ports, so that no port wire reaches logic directly
+puts "place: port buffers"
+buffer_ports
 
 # Buffer the scan enable and repair
 puts "place: repair"

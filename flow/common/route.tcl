@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 
 # Read the clock tree
 read_db $results_dir/3_cts.odb
+layout_keep_logic
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
@@ -64,7 +65,7 @@ write_db $results_dir/4_2_detail.odb
 # than the global routes did, which takes them below the hold margin.
 puts "route: repair on extracted wires"
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -hold_margin $hold_margin -extract_args $extract_options -route_args $route_options
+layout_repair_routed $hold_margin $extract_options $route_options
 report_corner_slack "route: routed repaired"
 
 # Check the wires afresh

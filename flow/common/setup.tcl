@@ -3,6 +3,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
+source $::env(PNR_HOOKS)
 puts "setup: $::env(LEVEL), $::env(THREADS) threads"
 
 # Read the technology and cell views
