@@ -37,7 +37,7 @@
     "instance": "dut.u_slice1",
     "plusargs": [
       "+test=workload",
-      "+test=bist",
+      "+test=bist +sram_stuck=0,4,9,13,18,22,27,31,33 +sram_stuck_later=1-3,5-8,10-12,14-17,19-21,23-26,28-30,32 +sram_stuck_reads=5 +expect_fail=0,4,9,13,18,22,27,31,33 +expect_fail_later=1-3,5-8,10-12,14-17,19-21,23-26,28-30,32",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=operations",

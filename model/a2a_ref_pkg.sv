@@ -312,7 +312,9 @@ package a2a_ref_pkg;
     function void gather_done(longint key, longint now);
       if (key >= 0 && gather_seen.exists(key)) begin
         gathered_at[key] = now;
-        if (trace_gathers) $display("[trace] cycle %0d: gathered peer %0d chunk %0d", now, key >> CHUNK_W, key % (2**CHUNK_W));
+        if (trace_gathers) begin
+          $display("[trace] cycle %0d: gathered peer %0d chunk %0d", now, key >> CHUNK_W, key % (2**CHUNK_W));
+        end
       end
     endfunction
 
@@ -329,6 +331,11 @@ package a2a_ref_pkg;
         end
       end
       last_start[p] = now;
+    endfunction
+
+    // Record a start whose pick is known only to lie at or after the given cycle
+    function void pick_unjudged(int p, longint since);
+      last_start[p] = since;
     endfunction
 
     // Gather data beat at host_gd; returns 1 for data the engine must drop

@@ -77,9 +77,11 @@ module a2a_port_checker (
   bit [3:0]   slice_ready_before;
 
   // Lanes with an unfinished chunk for each slice, and the lanes that waited for the last one.
-  // Inputs and ready are registered, so a waiting lane can give a few beats before its ready falls.
-  localparam int HOLD_SLACK = 2;
+  // A lane takes the first beat of its chunk before the spine reads its slice, so a waiting lane
+  // can give exactly one beat before its ready falls.
+  localparam int HOLD_SLACK = 1;
   int         hold_slack;
+  bit         served_again;
   bit [3:0]   rx_open [4];
   int         rx_beats [4];
   int         rx_last_lane [4];
@@ -94,6 +96,15 @@ module a2a_port_checker (
   function automatic bit [22:0] ready_valid_outputs();
     return {host_gq_valid, host_gd_tready, host_wr_valid, net_tx_tvalid, net_rx_tready, net_rx_slice_ready,
             net_crin_ready, net_crout_valid};
+  endfunction
+
+  // Lanes that show a beat for slice s
+  function automatic bit [3:0] rx_offered(int s);
+    bit [3:0] lanes;
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes[lane] = net_rx_tvalid[lane] === 1'b1 && net_rx_tuser[35*lane + 4 +: 2] == 2'(s);
+    end
+    return lanes;
   endfunction
 
   function automatic string handshake_names();
@@ -286,12 +297,13 @@ module a2a_port_checker (
         // Serve a lane that waited before the lane served last ends another chunk
         if (net_rx_tlast[lane] === 1'b1) begin
           if (rx_beats[lane] > HOLD_SLACK) begin
-            if ((rx_waited[s] & ~(4'b1 << lane)) != 0 && (lane == rx_last_lane[s]) != (corrupt == "lane_order")) begin
+            served_again = (rx_waited[s] & ~(4'b1 << lane)) != 0 && lane == rx_last_lane[s];
+            if (corrupt == "lane_order" ? rx_waited[s][lane] : served_again) begin
               bench_error($sformatf("lane %0d ended a chunk for slice %0d after lane %0d while lanes %b waited", lane,
                                     s, rx_last_lane[s], rx_waited[s] & ~(4'b1 << lane)));
             end
             rx_last_lane[s] = lane;
-            rx_waited[s] = rx_open[s] & ~(4'b1 << lane);
+            rx_waited[s] = (rx_open[s] | rx_offered(s)) & ~(4'b1 << lane);
           end
           rx_open[s][lane] = 0;
           rx_beats[lane] = 0;

@@ -545,6 +545,9 @@ module a2a_tb;
     settings.gather_latency = 800;
     settings.fabric_min = 100;
     settings.fabric_max = 600;
+    if (corrupt == "rate") begin
+      settings.tx_ready_percent = 60;
+    end
     uniform_chunks(chunks_of, tail_of, 8);
     for (int p = 3; p < NUM_PEERS; p += 4) begin
       tail_of[p] = 64;
@@ -566,7 +569,8 @@ module a2a_tb;
     end
     $display("FIGURE cycles_per_kbeat %0d", slowest);
     if (slowest > 1333) begin
-      $display("[tb] workload: %0d cycles per 1000 beats is above the goal of 1333", slowest);
+      bench_error($sformatf("workload: %0d cycles per 1000 beats on the slowest stream, above the limit of 1333",
+                            slowest));
     end
   endtask
 
@@ -628,28 +632,37 @@ module a2a_tb;
     bench_error("STATUS.MBIST_MODE never read 1");
   endtask
 
-  // SRAMs named by a comma-separated list of indices
+  // SRAMs named by a comma-separated list of indices and index ranges (a-b)
   function automatic bit [NUM_SRAMS-1:0] sram_set(string list);
     bit [NUM_SRAMS-1:0] result;
     int index;
+    int low;
     int digits;
     result = '0;
     index = 0;
+    low = -1;
     digits = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i < list.len() && list[i] >= "0" && list[i] <= "9") begin
         index = 10 * index + (list[i] - "0");
         digits++;
-      end else if (i == list.len() || list[i] == ",") begin
-        if (digits == 0 || index >= NUM_SRAMS) begin
-          bench_error($sformatf("+expect_fail=%s names no SRAM at position %0d", list, i));
-        end else begin
-          result[index] = 1;
-        end
+      end else if (i < list.len() && list[i] == "-" && digits > 0 && low < 0) begin
+        low = index;
         index = 0;
         digits = 0;
+      end else if (i == list.len() || list[i] == ",") begin
+        if (digits == 0 || index >= NUM_SRAMS || low > index) begin
+          bench_error($sformatf("+expect_fail list %s names no SRAM at position %0d", list, i));
+        end else begin
+          for (int sram = (low < 0 ? index : low); sram <= index; sram++) begin
+            result[sram] = 1;
+          end
+        end
+        index = 0;
+        low = -1;
+        digits = 0;
       end else begin
-        bench_error($sformatf("+expect_fail=%s has an unexpected character at position %0d", list, i));
+        bench_error($sformatf("+expect_fail list %s has an unexpected character at position %0d", list, i));
       end
     end
     return result;
@@ -657,20 +670,32 @@ module a2a_tb;
 
   task automatic run_bist();
     string list;
+    int stuck_reads;
     bit [NUM_SRAMS-1:0] expected;
     bit [NUM_SRAMS-1:0] expected_later;
+    bit [NUM_SRAMS-1:0] expected_last;
     bit [31:0] status;
 
+    // Expect permanent faults in every pass, or with +sram_stuck_reads each group of faults in its own pass
     expected = '0;
     if ($value$plusargs("expect_fail=%s", list)) begin
       expected = sram_set(list);
-      $display("[tb] SRAMs %h are expected to fail", expected);
     end
     expected_later = expected;
-    if ($test$plusargs("second_pass_clean")) begin
+    expected_last = expected;
+    if ($value$plusargs("sram_stuck_reads=%d", stuck_reads) && stuck_reads > 0) begin
       expected_later = '0;
-      $display("[tb] the stuck cells heal during the first pass, so later passes must find no fail");
+      if ($value$plusargs("expect_fail_later=%s", list)) begin
+        expected_later = sram_set(list);
+      end
+      expected_last = '0;
     end
+    if (corrupt == "bist_clear") begin
+      expected_later |= expected;
+      expected_last |= expected_later;
+    end
+    $display("[tb] SRAMs expected to fail: %h in the first pass, %h in the second, %h in the third", expected,
+             expected_later, expected_last);
     model.bist_fail = expected;
 
     enter_bist_mode();
@@ -694,6 +719,9 @@ module a2a_tb;
     u_dma.withdraw_bist_traffic();
     u_mac.withdraw_forced();
     $display("[tb] cycle %0d: no port handshake during BIST", cycle);
+
+    // Check that a third pass clears the fail bits of the second
+    run_bist_pass("BIST after the second pass", expected_last);
 
     // Leave BIST as the procedure asks
     wait_cycles(20);
@@ -736,8 +764,20 @@ module a2a_tb;
     swap_tables();
     start_operation(0, 100);
 
-    // Reset in mid-traffic with gathers, chunks and credits in flight
+    // Bank two credits of the next operation for every peer, which the reset must clear
     wait_until_sent(30, 12000);
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      u_mac.extra_credit(p, 2, 1);
+    end
+    deadline = cycle + 5000;
+    while (u_mac.credits_waiting(1) != 0 && cycle < deadline) begin
+      wait_cycles(1);
+    end
+    if (u_mac.credits_waiting(1) != 0) begin
+      bench_error("credits of the next operation not taken before the core reset");
+    end
+
+    // Reset in mid-traffic with gathers, chunks and credits in flight
     deadline = cycle + 5000;
     while ((u_dma.outstanding() < 4 || u_mac.credit_queue.size() == 0 || u_mac.in_flight() == 0)
            && cycle < deadline) begin
@@ -751,6 +791,11 @@ module a2a_tb;
     stale_before = u_dma.stale_beats;
     core_reset(12);
     u_mac.reset_remotes();
+    if (corrupt == "bank_reset") begin
+      for (int p = 0; p < NUM_PEERS; p++) begin
+        model.bank[p] = 2;
+      end
+    end
 
     // Access in the first APB cycle after the reset ends
     @(posedge apb_clk);
@@ -1163,7 +1208,7 @@ module a2a_tb;
     settings.credit_min = 20;
     settings.credit_max = 200;
     for (int p = 0; p < NUM_PEERS; p++) begin
-      chunks_of[p] = (p % 3 == 2) ? 0 : 2 + (p % 2);
+      chunks_of[p] = 2 + (p % 2);
       tail_of[p] = 48 * (p % 5);
     end
 
@@ -1175,6 +1220,10 @@ module a2a_tb;
     table_layout(7, chunks_of, tail_of);
     load_table();
     swap_tables();
+
+    // Hold every transmit lane from the start, so that each peer queues chunks behind the ones picked first
+    settings.tx_stall_from = cycle + 1;
+    settings.tx_stall_to = cycle + 2000;
     start_operation(0, 100);
     wait_operation_done(20000);
     check_counters();

@@ -49,6 +49,8 @@ package a2a_tb_pkg;
     int gd_gap_percent = 0;
     int rx_gap_percent = 0;
     int crin_gap_percent = 0;
+    longint tx_stall_from = -1;
+    longint tx_stall_to = -1;
     int fabric_min = 100;
     int fabric_max = 600;
     int credit_min = 50;

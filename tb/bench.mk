@@ -12,23 +12,16 @@ BENCH_RTL := rtl/a2a_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_TB := model/a2a_ref_pkg.sv tb/a2a_tb_pkg.sv tb/a2a_apb_master.sv tb/a2a_dma_model.sv \
             tb/a2a_mac_model.sv tb/a2a_port_checker.sv tb/a2a_tb.sv
-BENCH_RUNS := workload bist core_reset apb_reset operations credits rx_errors backpressure apb_regs
 
-comma := ,
-space := $(subst x, ,x)
-
-# The bist run gives one staging bank of every bank number and table 1 a stuck cell that heals
-# after the first pass: SRAMs 0, 4, 9, 13, 18, 22, 27, 31 and 33
-BENCH_STUCK_BANKS := u_slice0.u_stage.gen_bank[0] u_slice1.u_stage.gen_bank[1] u_slice2.u_stage.gen_bank[2] \
-                     u_slice3.u_stage.gen_bank[3] u_slice0.u_stage.gen_bank[4] u_slice1.u_stage.gen_bank[5] \
-                     u_slice2.u_stage.gen_bank[6] u_slice3.u_stage.gen_bank[7]
-BENCH_STUCK := $(patsubst %,a2a_tb.dut.%.u_bank.u_sram.u_macro,$(BENCH_STUCK_BANKS)) \
-               a2a_tb.dut.u_spine.u_table_store.g_table[1].u_collar.u_sram.u_macro
-BENCH_BIST_ARGS := +sram_stuck=$(subst $(space),$(comma),$(strip $(BENCH_STUCK))) +sram_stuck_reads=5 \
-                   +expect_fail=0,4,9,13,18,22,27,31,33 +second_pass_clean
+# Runs and their plusargs as design.json gives them to the sign-off bench, so that both run the same
+BENCH_PLUSARGS_OF = python3 -c 'import json, sys; \
+  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  [print(" ".join(entry.split()[1:])) for entry in runs if entry.split()[0] == "+test=" + sys.argv[1]]'
+BENCH_RUNS := $(shell python3 -c 'import json; \
+  print(" ".join(entry.split()[0].removeprefix("+test=") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # Extra plusargs of a run
-bench_args = $$(if [ $(1) = bist ]; then echo '$(BENCH_BIST_ARGS)'; fi)
+bench_args = $$($(BENCH_PLUSARGS_OF) $(1))
 
 .PHONY: bench bench-sim bench-build bench-filelist bench-plusargs
 
@@ -93,8 +86,14 @@ bench-sim: bench-filelist
 	if [ -n "$$failed" ]; then echo "bench-sim: failed runs:$$failed"; exit 1; fi; \
 	echo "bench-sim: all runs pass"
 
-# Runs with traffic corrupted on purpose, each of which must fail with its own message
-BENCH_NEGATIVE := gather:transmit.peer.*data lane_rule:MAC.started.a.chunk receive:host.write.address.*data
+# Runs with traffic corrupted or an expectation flipped on purpose, each of which must fail with its own
+# message: case, run and the pattern of the message
+BENCH_NEGATIVE := gather:workload:transmit.peer.*data lane_rule:workload:MAC.started.a.chunk \
+                  receive:workload:host.write.address.*data lane_hold:rx_errors:took.beat.*before.the.TLAST \
+                  lane_order:rx_errors:ended.a.chunk.for.slice pick:backpressure:started.peer.*twice \
+                  bank_overflow:credits:ERR_2.reads bist_done:bist:after.the.core.reset.that.ends.BIST \
+                  bist_clear:bist:traffic.offered:.BIST_FAIL0.77bbddee,.expected.ffffffff \
+                  rate:workload:above.the.limit.of.1333 bank_reset:core_reset:ERR_0.reads.00020000,.expected.00030010
 
 .PHONY: bench-negative
 
@@ -102,14 +101,31 @@ bench-negative: bench-build
 	@mkdir -p $(BENCH_DIR)/negative
 	@failed=""; \
 	for case in $(BENCH_NEGATIVE); do \
-	  name=$${case%%:*}; pattern=$${case#*:}; \
+	  name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; pattern=$${rest#*:}; \
 	  log=$(BENCH_DIR)/negative/$$name.log; \
-	  $(BENCH_DIR)/verilator/a2a_tb +test=workload +corrupt=$$name +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_DIR)/verilator/a2a_tb +test=$$run $(call bench_args,$$run) +corrupt=$$name +period_ns=$(BENCH_PERIOD_NS) \
+	    > $$log 2>&1; \
 	  if grep -q '^BENCH FAIL' $$log && grep -q -E "^ERROR.*$$pattern" $$log; then \
-	    echo "bench-negative: corrupt $$name caught"; \
+	    echo "bench-negative: corrupt $$name in run $$run caught"; \
 	  else \
-	    echo "bench-negative: corrupt $$name NOT caught ($$log)"; failed="$$failed $$name"; \
+	    echo "bench-negative: corrupt $$name in run $$run NOT caught ($$log)"; failed="$$failed $$name"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-negative: missed:$$failed"; exit 1; fi; \
 	echo "bench-negative: every corruption caught"
+
+# Mutant runs of both levels, one level at a time, each emptying its own folder. At -j 4 the last runs
+# into build/signoff_mut took 11 to 12 minutes for the top and 3.5 to 4 for the slice.
+MUTANT_DIR ?= build/signoff_mut
+MUTANT_LEVELS := a2a_slice a2a_top
+
+.PHONY: bench-mutants $(addprefix bench-mutants-,$(MUTANT_LEVELS))
+
+bench-mutants:
+	@failed=""; \
+	for level in $(MUTANT_LEVELS); do $(MAKE) --no-print-directory bench-mutants-$$level || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "bench-mutants: failed:$$failed"; exit 1; fi
+
+$(addprefix bench-mutants-,$(MUTANT_LEVELS)): bench-mutants-%:
+	@echo "bench-mutants: $* in $(MUTANT_DIR)/$*"
+	@$(SIGNOFF) run signoff/$*.toml --only mutants -j $(THREADS) --out $(MUTANT_DIR)/$*

@@ -6,12 +6,12 @@ ifndef BENCH_TB
 include tb/bench.mk
 endif
 
-BIST_FAULT_DIR := build/bench/bist_fault
+BIST_FAULT_DIR ?= $(BENCH_DIR)/bist_fault
 BIST_FAULT_SEED ?= 3
 
-# SRAM 11 is bank 3 of slice 1, SRAM 33 is table 1
+# SRAM 11 is bank 3 of slice 1, named by its path, and SRAM 33 is table 1, named by its BIST index
 BIST_FAULT_BANK := a2a_tb.dut.u_slice1.u_stage.gen_bank[3].u_bank.u_sram.u_macro
-BIST_FAULT_TABLE := a2a_tb.dut.u_spine.u_table_store.g_table[1].u_collar.u_sram.u_macro
+BIST_FAULT_TABLE := 33
 
 BIST_FAULT_SIM = $(call sim_run,$(BENCH_DIR)/files.f,a2a_tb,$(BIST_FAULT_SEED),+test=bist,$(BENCH_CELLS))
 
