@@ -6,12 +6,14 @@ include tools/eq_placed.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/ci.mk
+include flow/checks.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include tests/unit/stage_xbar/unit.mk
 include tests/unit/slice_smoke/unit.mk
 include tests/unit/spine_smoke/unit.mk
 include tests/bist_fault/bist_fault.mk
+include tests/scan/scan.mk
 
 .DEFAULT_GOAL := help
 SIGNOFF_OUT := build/signoff
@@ -27,12 +29,13 @@ help:
 # Unit and project tests
 unit: stage_xbar_unit slice_smoke spine_smoke bist-fault
 
-# Sign-off groups that need only the sources
 signoff-ci: signoff-ci-a2a_slice signoff-ci-a2a_top
 
+# Sign-off groups that need only the sources: the lock, the design, the bench, coverage and mutants
+SIGNOFF_CI_THREADS ?= 8
 signoff-ci-a2a_slice signoff-ci-a2a_top: signoff-ci-%:
-	@echo "ci: sign-off lock, design and bench of $*"
-	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$*.ci
+	@echo "ci: sign-off lock, design, bench, coverage and mutants of $*"
+	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_THREADS) --out $(SIGNOFF_OUT)/$*.ci
 
 # Constraints and taps before routing: the slice on its placed layout, the top on its netlist
 # Sign-off takes a DEF here. The slice is never placed from this target: CI places it in an earlier
