@@ -1,4 +1,4 @@
-# Layout targets after placement: clock tree, routing, final layout and the slice's views
+# Layout targets after placement: clock tree, routing, final layout and views
 
 ifndef PNR_LEVELS
 include flow/flow.mk
@@ -23,9 +23,8 @@ BACKEND_INPUTS_3_cts = $(PNR_DIR)/$(1)/2_place.sha256 $(BACKEND_COMMON_$(1)) $(B
 BACKEND_INPUTS_4_route = $(PNR_DIR)/$(1)/3_cts.sha256 $(BACKEND_COMMON_$(1)) flow/common/route.tcl
 BACKEND_INPUTS_5_final = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) \
   flow/common/finish.tcl flow/common/gds_merge.py
-BACKEND_INPUTS_views = $(PNR_DIR)/$(1)/5_final.sha256 $(BACKEND_COMMON_$(1)) flow/a2a_slice/views.tcl
-BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(PNR_DIR)/$(level)/$(stage).sha256)) \
-  $(PNR_DIR)/a2a_slice/views.sha256
+BACKEND_INPUTS_views = $(PNR_DIR)/$(1)/5_final.sha256 $(BACKEND_COMMON_$(1)) flow/common/views.tcl
+BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES) views,$(PNR_DIR)/$(level)/$(stage).sha256))
 
 # The top reads the slice's views at each corner, and its abstract and layout
 backend_environment = $(call pnr_environment,$(1)) KLAYOUT=$(KLAYOUT) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/$(1) \
@@ -33,16 +32,17 @@ backend_environment = $(call pnr_environment,$(1)) KLAYOUT=$(KLAYOUT) VIEWS_DIR=
   BLOCK_GDS=$(CURDIR)/$(SLICE_GDS))
 
 .PHONY: backend-stamps $(foreach level,$(PNR_LEVELS),pnr-$(level)-backend pnr-$(level)-cts pnr-$(level)-route \
-  pnr-$(level)-final pnr-$(level)-route-picture) pnr-a2a_slice-views
+  pnr-$(level)-final pnr-$(level)-route-picture pnr-$(level)-views)
 .PRECIOUS: $(BACKEND_STAMPS) $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(PNR_DIR)/$(level)/$(stage).odb))
 
 pnr-a2a_slice-backend: pnr-a2a_slice-views pnr-a2a_slice-route-picture
-pnr-a2a_top-backend: pnr-a2a_top-final pnr-a2a_top-route-picture
+pnr-a2a_top-backend: pnr-a2a_top-views pnr-a2a_top-route-picture
 $(foreach level,$(PNR_LEVELS),pnr-$(level)-cts): pnr-%-cts: $(PNR_DIR)/%/3_cts.odb
 $(foreach level,$(PNR_LEVELS),pnr-$(level)-route): pnr-%-route: $(PNR_DIR)/%/4_route.odb
 $(foreach level,$(PNR_LEVELS),pnr-$(level)-final): pnr-%-final: $(PNR_DIR)/%/5_final.odb
 $(foreach level,$(PNR_LEVELS),pnr-$(level)-route-picture): pnr-%-route-picture: $(PNR_DIR)/%/route_small.png
 pnr-a2a_slice-views: $(SLICE_VIEWS)
+pnr-a2a_top-views: $(foreach process,ss tt ff,$(VIEWS_DIR)/a2a_top/a2a_top_$(process).lib)
 
 # Stamp the inputs of a stage by content
 $(BACKEND_STAMPS): $(PNR_DIR)/%.sha256: backend-stamps
@@ -62,6 +62,7 @@ $(PNR_DIR)/a2a_top/3_cts.sha256: $(PNR_DIR)/a2a_top/2_place.odb
 $(PNR_DIR)/a2a_top/4_route.sha256: $(PNR_DIR)/a2a_top/3_cts.odb
 $(PNR_DIR)/a2a_top/5_final.sha256: $(PNR_DIR)/a2a_top/4_route.odb
 $(PNR_DIR)/a2a_slice/views.sha256: $(PNR_DIR)/a2a_slice/5_final.odb
+$(PNR_DIR)/a2a_top/views.sha256: $(PNR_DIR)/a2a_top/5_final.odb
 $(PNR_DIR)/a2a_top/3_cts.sha256: $(SLICE_VIEWS) $(SLICE_GDS)
 
 # Clock tree, timing repair at the slow and fast corners
@@ -89,19 +90,23 @@ $(PNR_DIR)/%/5_final.odb: $(PNR_DIR)/%/5_final.sha256
 	  || { rm -f $@ $(PNR_DIR)/$*/5_final.gds; tail -20 $(PNR_DIR)/$*/5_final.log; exit 1; }
 	@grep -E '^(final|gds):' $(PNR_DIR)/$*/5_final.log
 
-# Abstract and timing views of the slice, one corner a run
+# Abstract and timing views, one corner a run
 # The slow run also writes the abstract.
 view_corner_ss = slow
 view_corner_tt = typical
 view_corner_ff = fast
-$(VIEWS_DIR)/a2a_slice/a2a_slice_%.lib: $(PNR_DIR)/a2a_slice/views.sha256
-	@mkdir -p $(@D)
-	@echo "pnr: a2a_slice $(view_corner_$*) view, log in $(@D)/views_$*.log"
-	@$(call backend_environment,a2a_slice) CORNERS="$(view_corner_$*)" \
-	  $(if $(filter ss,$*),ABSTRACT_LEF=$(CURDIR)/$(SLICE_LEF)) \
-	  $(PNR) -exit flow/a2a_slice/views.tcl > $(@D)/views_$*.log 2>&1 \
-	  || { rm -f $@; tail -20 $(@D)/views_$*.log; exit 1; }
-	@grep -E '^views:' $(@D)/views_$*.log
+define views_rule
+$$(VIEWS_DIR)/$(1)/$(1)_%.lib: $$(PNR_DIR)/$(1)/views.sha256
+	@mkdir -p $$(@D)
+	@echo "pnr: $(1) $$(view_corner_$$*) view, log in $$(@D)/views_$$*.log"
+	@$$(call backend_environment,$(1)) CORNERS="$$(view_corner_$$*)" \
+	  $$(if $$(filter a2a_top,$(1)),BLOCK_VIEWS="$$(view_corner_$$*) $$(CURDIR)/$$(VIEWS_DIR)/a2a_slice/a2a_slice_$$*.lib") \
+	  $$(if $$(filter ss,$$*),ABSTRACT_LEF=$$(CURDIR)/$$(PNR_DIR)/$(1)/$(1).lef) \
+	  $$(PNR) -exit flow/common/views.tcl > $$(@D)/views_$$*.log 2>&1 \
+	  || { rm -f $$@; tail -20 $$(@D)/views_$$*.log; exit 1; }
+	@grep -E '^views:' $$(@D)/views_$$*.log
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call views_rule,$(level))))
 
 $(SLICE_LEF): $(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib
 $(SLICE_GDS): $(PNR_DIR)/a2a_slice/5_final.odb

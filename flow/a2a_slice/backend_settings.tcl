@@ -24,6 +24,8 @@ set insertion_aim 254
 set hold_margin 10
 
 # Routing
+set route_passes 64
+set route_keep_markers 0
 # Fill each row with fillers of its cells' threshold voltage
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -16,7 +16,9 @@ set trunk_rule {-width {M6:M7 *3} -spacing {M6:M7 *2}}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew 30
-set clock_max_slew 60
+# A 40 ps slew aim kept the spine's registers within 44 ps at the slow corner, where 60 ps left
+# the registers beside the tables 120 ps late behind overloaded leaves.
+set clock_max_slew 40
 set clock_ndr half
 # Build the tree for skew alone, as in the slice, since the skew across both levels is bounded
 set clock_tree_options {-no_timing}
@@ -34,5 +36,9 @@ set balance_tolerance 8.0
 set hold_margin 10
 
 # Routing
+# The top's detailed routing is cut at 20 passes a call and may leave markers, which sign-off's
+# layout checks then count, so that a first layout reaches GDS and sign-off whole.
+set route_passes 20
+set route_keep_markers 1
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -5,12 +5,15 @@ set design a2a_top
 # Floorplan
 set slice_master a2a_slice
 set side_margin 5.184
-# Give the north and south margins rows for the lane registers under the pins and the horizontal
-# tracks that take their lanes into the spine. The north margin is 4.32 um taller, since the host
-# lanes of all four slices enter the spine there beside the tables and their collars.
-set south_margin 12.96
-set north_margin 17.28
-set spine_width 50.112
+# Give the north and south margins rows for the lane registers and port buffers under the pins
+# and the horizontal tracks that take their lanes into the spine. At 12.96 um the south margin
+# overflowed global routing where its lanes pass the east slice's corner, once every port had a
+# buffer. The north margin is 4.32 um taller, and the spine 10 um wider than first planned, since
+# the host lanes of the north slices crowd the spine's northwest corner, where detailed routing
+# of the first top left over 3,000 markers after eight passes.
+set south_margin 17.28
+set north_margin 21.6
+set spine_width 60.48
 set slice_channel 8.64
 set slice_halo 1.08
 set slice_places {

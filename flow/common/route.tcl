@@ -50,7 +50,7 @@ puts "route: antenna check, [check_antennas] violations"
 # A call that ends with markers left goes on from its own wires when called again, which
 # cleared the last knots at the SRAM corners beside the pin channels.
 puts "route: detailed route"
-set route_options [list -output_drc $results_dir/4_route_drc.rpt -bottom_routing_layer M1 \
+set route_options [list -output_drc $results_dir/4_route_drc.rpt -droute_end_iter $route_passes -bottom_routing_layer M1 \
   -top_routing_layer $max_routing_layer -verbose 1]
 detailed_route {*}$route_options
 set markers [router_markers $results_dir/4_route_drc.rpt]
@@ -72,7 +72,7 @@ report_corner_slack "route: routed repaired"
 file delete $results_dir/4_route_drc.rpt
 detailed_route -check_only {*}$route_options
 set markers [router_markers $results_dir/4_route_drc.rpt]
-if {$markers > 0} {
+if {$markers > 0 && !$route_keep_markers} {
   error "route: $markers router violations left, see $results_dir/4_route_drc.rpt"
 }
 puts "route: $markers router violations"

@@ -1,8 +1,8 @@
-# Slice abstract and timing views
+# Abstract and timing views
 
 source $::env(FLOW_DIR)/common/corners.tcl
-source $::env(FLOW_DIR)/a2a_slice/settings.tcl
-source $::env(FLOW_DIR)/a2a_slice/backend_settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 set views_dir $::env(VIEWS_DIR)
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
@@ -12,7 +12,7 @@ if {[llength $corners] != 1} {
 # Read the final slice
 read_db $results_dir/5_final.odb
 
-# Write the abstract once, with pins on the spine-facing edge and supply pins on M5
+# Write the abstract once, with the supply pins on the top grid layer
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
   puts "views: abstract $::env(ABSTRACT_LEF)"
