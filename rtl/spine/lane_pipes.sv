@@ -152,6 +152,10 @@ module lane_pipes
     );
 
     // Transmit from slice s
+    // TLAST travels in the unreset data bank, so it is shown only with TVALID and is never
+    // unknown after a reset.
+    logic tx_last;
+
     skid_reg #(
       .WIDTH      (NET_W),
       .EARLY_GATE (1'b1)
@@ -165,8 +169,10 @@ module lane_pipes
       .in_data   ({tx_tdata[s], tx_tuser[s], tx_tlast[s]}),
       .out_valid (net_tx_tvalid[s]),
       .out_ready (net_tx_tready[s]),
-      .out_data  ({net_tx_tdata[DATA_W*s +: DATA_W], net_tx_tuser[NET_USER_W*s +: NET_USER_W], net_tx_tlast[s]})
+      .out_data  ({net_tx_tdata[DATA_W*s +: DATA_W], net_tx_tuser[NET_USER_W*s +: NET_USER_W], tx_last})
     );
+
+    assign net_tx_tlast[s] = net_tx_tvalid[s] && tx_last;
 
     // Receive lane s
     skid_reg #(
