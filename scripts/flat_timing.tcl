@@ -1,0 +1,30 @@
+# Flat timing of one mode and corner
+
+set check_prefix flat
+if {[catch {
+  source [file join [file dirname [info script]] flat_design.tcl]
+
+  # Report setup and hold slack of the whole design
+  # The specification holds setup at SS, and hold at SS and FF. Setup at FF is reported only.
+  foreach {type side} {setup max hold min} {
+    set scene [lindex [sta::scenes] 0]
+    set wns [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+    set figure [format "wns %.1f ps, tns %.1f ps" $wns $tns]
+    if {abs($wns) > 1e6} {
+      check "$type $mode $corner" 0 "no path timed"
+    } elseif {$type eq "setup" && $corner ne "slow"} {
+      puts "flat: REPORTED $type $mode $corner: $figure, not judged at this corner"
+    } else {
+      check "$type $mode $corner" [expr {$wns >= 0}] "$figure, limit wns 0 ps"
+    }
+    report_checks -path_delay $side -format end -group_path_count 10 -endpoint_path_count 1
+    report_checks -path_delay $side -digits 1 -fields {slew cap fanout}
+  }
+} message]} {
+  puts "flat: FAIL $::env(LEVEL) could not be timed: $message"
+  incr failures
+}
+
+puts "flat: $::env(LEVEL) $::env(CHECK_MODE) $::env(CORNERS), $failures failures"
+exit [expr {$failures > 0}]
