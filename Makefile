@@ -24,7 +24,7 @@ LEVELS := a2a_slice a2a_top
 help:
 	@echo "tests:    make ci (what CI runs), unit, bench, bench-sim, bench-negative, bist-fault, model"
 	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow"
-	@echo "sign-off: make signoff-ci, early"
+	@echo "sign-off: make signoff (everything), signoff-ci, early, checks, scan-shift, reset-x, bist-cycles"
 
 # Unit and project tests
 unit: stage_xbar_unit slice_smoke spine_smoke bist-fault
@@ -56,6 +56,25 @@ early-a2a_slice:
 early-a2a_top: $(EARLY_NETLIST_a2a_top)
 	@echo "ci: early sign-off of a2a_top on $(EARLY_NETLIST_a2a_top), reports in $(EARLY_OUT)/a2a_top"
 	@$(SIGNOFF) run signoff/a2a_top.toml --early $(EARLY_NETLIST_a2a_top) -j $(THREADS) --out $(EARLY_OUT)/a2a_top
+
+# Rebuild every level to GDS, sign off each level in turn, and run the project's own checks
+# Sign-off runs one level at a time, since a whole run of the top takes most of the memory.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_STEPS := signoff-full-a2a_slice signoff-full-a2a_top checks scan-shift reset-x bist-cycles
+
+.PHONY: signoff signoff-full-a2a_slice signoff-full-a2a_top
+signoff:
+	@$(MAKE) --no-print-directory pnr-a2a_slice-backend pnr-a2a_top-backend
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level signed off and every check passed"
+
+signoff-full-a2a_slice signoff-full-a2a_top: signoff-full-%:
+	@echo "signoff: whole run of $*, reports in $(SIGNOFF_OUT)/$*"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*
 
 # Everything that continuous integration runs, with a count at the end
 CI_STEPS := slice_smoke spine_smoke signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \

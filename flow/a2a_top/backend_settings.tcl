@@ -31,6 +31,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set branch_delay_buffer BUFx24_ASAP7_75t_SL
 set clock_delay_limit 24
 set balance_tolerance 8.0
+set apb_delay_limit 40
 
 # Timing repair
 set hold_margin 10

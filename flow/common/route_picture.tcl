@@ -6,6 +6,11 @@ foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(PICTURE_DEF)
 
 # Show the signal and clock wires over the SRAMs, without the supply grid and fillers

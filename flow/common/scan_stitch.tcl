@@ -202,7 +202,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
-      set net [odb::dbNet_create $block scan_lockup_$chain]
+      set net [odb::dbNet_create $block scan_lockup_${chain}_q]
       [$latch findITerm Q] connect $net
       lappend elements "  [$latch getName] DLLx1"
       continue
