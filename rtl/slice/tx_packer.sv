@@ -137,7 +137,17 @@ module tx_packer
   assign ci_bank = ci_valid && start_started && ci_op != start_op;
 
   // Check that no credit reaches the slice before its first start
-  assert property (@(posedge clk) disable iff (!rst_n) ci_valid |-> start_started);
+  // The check waits for a first reset, since before it every register holds an arbitrary value
+  // in a netlist simulation. The flag has no load in the design and synthesis drops it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ci_valid |-> start_started);
 
   // Add credits and debits, saturating at the window
   always_comb begin
