@@ -92,6 +92,22 @@ scheme = "qualified"
 from = ["u_spine.u_apb_bridge.core_error", "u_spine.u_apb_bridge.core_rdata"]
 reason = "core response held stable after the acknowledge toggle; the APB side loads it only once the synchronized acknowledge equals its request toggle"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb_bridge.core_up"]
+reason = "the APB side's copy of the core reset state, a level that changes only around a core reset, into the core domain through a two-flop synchronizer; the core takes requests only once it is high"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch between the APB-clocked head of spine chain 0 and its core-clocked flops, transparent while the APB clock is low, so that the core flops take the head's bit one half cycle later in shift"
+
+# Power at the signed-off clocks: the table load runs at the APB clock's 10 ns too, and the
+# window starts once the table is loaded, so that it holds the traffic
+[power]
+workload = "test=workload +slow_table_load"
+from_ns = "table_loaded_ns"
+
 [[inserted]]
 hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]

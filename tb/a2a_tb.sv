@@ -371,10 +371,13 @@ module a2a_tb;
     int order [256];
 
     // Run APB at 1 ns for the 500-odd writes of a load, which would take most of the
-    // run time at 10 ns; every other access of every run is made at 10 ns.
+    // run time at 10 ns; every other access of every run is made at 10 ns. The power run
+    // keeps 10 ns throughout (+slow_table_load), since power is judged at the signed-off clocks.
     start_cycle = cycle;
     @(posedge apb_clk);
-    apb_half = 0.5;
+    if (!$test$plusargs("slow_table_load")) begin
+      apb_half = 0.5;
+    end
     for (int p = 0; p < NUM_PEERS; p++) begin
       words[4 * p + 0] = {16'h0, t_send[p][47:0]};
       words[4 * p + 1] = {16'h0, t_recv[p][47:0]};
@@ -400,6 +403,9 @@ module a2a_tb;
     @(posedge apb_clk);
     apb_half = 5.0;
     $display("[tb] cycle %0d: shadow table loaded in %0d cycles", cycle, cycle - start_cycle);
+    if ($test$plusargs("slow_table_load")) begin
+      $display("FIGURE table_loaded_ns %0d", longint'($time / 1ns));
+    end
   endtask
 
   task automatic swap_tables();
