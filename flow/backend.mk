@@ -9,6 +9,9 @@ BACKEND_CORNERS = slow fast
 PNR_ROUTE_PICTURE_RESOLUTION_a2a_slice = 0.5
 PNR_ROUTE_PICTURE_RESOLUTION_a2a_top = 0.25
 BACKEND_STAGES = 3_cts 4_route 5_final
+# The top takes an engineering change stage between routing and the final layout
+ROUTED_STAGE_a2a_slice = 4_route
+ROUTED_STAGE_a2a_top = 4_eco
 
 # Inputs of each stage
 # Stage stamps hold the hash of these files, the thread count and the tool versions, as the
@@ -21,10 +24,12 @@ BACKEND_CTS_SCRIPT_a2a_slice = flow/common/cts.tcl flow/common/macro_clock.tcl
 BACKEND_CTS_SCRIPT_a2a_top = flow/a2a_top/cts.tcl flow/common/macro_clock.tcl
 BACKEND_INPUTS_3_cts = $(PNR_DIR)/$(1)/2_place.sha256 $(BACKEND_COMMON_$(1)) $(BACKEND_CTS_SCRIPT_$(1))
 BACKEND_INPUTS_4_route = $(PNR_DIR)/$(1)/3_cts.sha256 $(BACKEND_COMMON_$(1)) flow/common/route.tcl
-BACKEND_INPUTS_5_final = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) \
+BACKEND_INPUTS_4_eco = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) flow/common/eco.tcl flow/$(1)/eco_settings.tcl
+BACKEND_INPUTS_5_final = $(PNR_DIR)/$(1)/$(ROUTED_STAGE_$(1)).sha256 $(BACKEND_COMMON_$(1)) \
   flow/common/finish.tcl flow/common/gds_merge.py
 BACKEND_INPUTS_views = $(PNR_DIR)/$(1)/5_final.sha256 $(BACKEND_COMMON_$(1)) flow/common/views.tcl
-BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES) views,$(PNR_DIR)/$(level)/$(stage).sha256))
+BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES) views,$(PNR_DIR)/$(level)/$(stage).sha256)) \
+  $(PNR_DIR)/a2a_top/4_eco.sha256
 
 # The top reads the slice's views at each corner, and its abstract and layout
 backend_environment = $(call pnr_environment,$(1)) KLAYOUT=$(KLAYOUT) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/$(1) \
@@ -33,7 +38,8 @@ backend_environment = $(call pnr_environment,$(1)) KLAYOUT=$(KLAYOUT) VIEWS_DIR=
 
 .PHONY: backend-stamps $(foreach level,$(PNR_LEVELS),pnr-$(level)-backend pnr-$(level)-cts pnr-$(level)-route \
   pnr-$(level)-final pnr-$(level)-route-picture pnr-$(level)-views)
-.PRECIOUS: $(BACKEND_STAMPS) $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(PNR_DIR)/$(level)/$(stage).odb))
+.PRECIOUS: $(BACKEND_STAMPS) $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(PNR_DIR)/$(level)/$(stage).odb)) \
+  $(PNR_DIR)/a2a_top/4_eco.odb
 
 pnr-a2a_slice-backend: pnr-a2a_slice-views pnr-a2a_slice-route-picture
 pnr-a2a_top-backend: pnr-a2a_top-views pnr-a2a_top-route-picture
@@ -60,7 +66,8 @@ $(PNR_DIR)/a2a_slice/4_route.sha256: $(PNR_DIR)/a2a_slice/3_cts.odb
 $(PNR_DIR)/a2a_slice/5_final.sha256: $(PNR_DIR)/a2a_slice/4_route.odb
 $(PNR_DIR)/a2a_top/3_cts.sha256: $(PNR_DIR)/a2a_top/2_place.odb
 $(PNR_DIR)/a2a_top/4_route.sha256: $(PNR_DIR)/a2a_top/3_cts.odb
-$(PNR_DIR)/a2a_top/5_final.sha256: $(PNR_DIR)/a2a_top/4_route.odb
+$(PNR_DIR)/a2a_top/4_eco.sha256: $(PNR_DIR)/a2a_top/4_route.odb
+$(PNR_DIR)/a2a_top/5_final.sha256: $(PNR_DIR)/a2a_top/4_eco.odb
 $(PNR_DIR)/a2a_slice/views.sha256: $(PNR_DIR)/a2a_slice/5_final.odb
 $(PNR_DIR)/a2a_top/views.sha256: $(PNR_DIR)/a2a_top/5_final.odb
 $(PNR_DIR)/a2a_top/3_cts.sha256: $(SLICE_VIEWS) $(SLICE_GDS)
@@ -82,10 +89,18 @@ $(PNR_DIR)/%/4_route.odb: $(PNR_DIR)/%/4_route.sha256
 	@grep -E '^route: .*(wns|violations|insertion|skew|SRAM)' $(PNR_DIR)/$*/4_route.log
 	@grep -h 'GRT-9011' $(PNR_DIR)/$*/4_route.log || true
 
+# Engineering change on the routed top
+$(PNR_DIR)/a2a_top/4_eco.odb: $(PNR_DIR)/a2a_top/4_eco.sha256
+	@echo "pnr: a2a_top engineering change, log in $(PNR_DIR)/a2a_top/4_eco.log"
+	@$(call backend_environment,a2a_top) CORNERS="$(BACKEND_CORNERS)" CONSTRAINT_DIR=$(CURDIR)/constraints/a2a_top \
+	  $(PNR) -exit flow/common/eco.tcl > $(PNR_DIR)/a2a_top/4_eco.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_top/4_eco.log; exit 1; }
+	@grep -E '^eco:' $(PNR_DIR)/a2a_top/4_eco.log
+
 # Final database, DEF, netlist, SPEF and GDS
 $(PNR_DIR)/%/5_final.odb: $(PNR_DIR)/%/5_final.sha256
 	@echo "pnr: $* final layout, log in $(PNR_DIR)/$*/5_final.log"
-	@$(call backend_environment,$*) CORNERS="$(BACKEND_CORNERS)" \
+	@$(call backend_environment,$*) CORNERS="$(BACKEND_CORNERS)" ROUTED_DB=$(ROUTED_STAGE_$*).odb \
 	  $(PNR) -exit flow/common/finish.tcl > $(PNR_DIR)/$*/5_final.log 2>&1 \
 	  || { rm -f $@ $(PNR_DIR)/$*/5_final.gds; tail -20 $(PNR_DIR)/$*/5_final.log; exit 1; }
 	@grep -E '^(final|gds):' $(PNR_DIR)/$*/5_final.log
@@ -114,8 +129,9 @@ $(SLICE_GDS): $(PNR_DIR)/a2a_slice/5_final.odb
 # Small picture of the routed layout
 $(PNR_DIR)/%/route_small.png: $(PNR_DIR)/%/5_final.odb flow/common/route_picture.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) PICTURE_DEF=$(PNR_DIR)/$*/5_final.def \
-	  PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PNR_ROUTE_PICTURE_RESOLUTION_$*) \
+	  PICTURE_PNG=$(PNR_DIR)/$*/route.png PICTURE_RESOLUTION=$(PNR_ROUTE_PICTURE_RESOLUTION_$*) \
 	  $(if $(filter a2a_top,$*),BLOCK_LEFS=$(SLICE_LEF)) \
 	  $(VIEWER) -exit -no_init flow/common/route_picture.tcl > $(PNR_DIR)/$*/route_picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$*/route_picture.log; exit 1; }
-	@echo "pnr: picture $@, $$(stat -c %s $@) bytes"
+	@$(PNR_SHRINK) $(PNR_DIR)/$*/route.png -resize $(PNR_SMALL_PICTURE_SIZE) -colors 32 $@
+	@echo "pnr: small picture $@, $$(stat -c %s $@) bytes"

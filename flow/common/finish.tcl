@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 
 # Read the routed design
-read_db $results_dir/4_route.odb
+read_db $results_dir/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
