@@ -93,6 +93,12 @@ $(PNR_DIR)/%/4_route.odb: $(PNR_DIR)/%/4_route.sha256
 $(PNR_DIR)/a2a_top/4_eco.odb: $(PNR_DIR)/a2a_top/4_eco.sha256
 	@echo "pnr: a2a_top engineering change, log in $(PNR_DIR)/a2a_top/4_eco.log"
 	@$(call backend_environment,a2a_top) CORNERS="$(BACKEND_CORNERS)" CONSTRAINT_DIR=$(CURDIR)/constraints/a2a_top \
+	  ECO_MODE=func ECO_FROM=4_route.odb ECO_TO=4_eco_func.odb \
+	  $(PNR) -exit flow/common/eco.tcl > $(PNR_DIR)/a2a_top/4_eco_func.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_top/4_eco_func.log; exit 1; }
+	@grep -E '^eco:' $(PNR_DIR)/a2a_top/4_eco_func.log
+	@$(call backend_environment,a2a_top) CORNERS="$(BACKEND_CORNERS)" CONSTRAINT_DIR=$(CURDIR)/constraints/a2a_top \
+	  ECO_MODE=shift ECO_FROM=4_eco_func.odb ECO_TO=4_eco.odb \
 	  $(PNR) -exit flow/common/eco.tcl > $(PNR_DIR)/a2a_top/4_eco.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_top/4_eco.log; exit 1; }
 	@grep -E '^eco:' $(PNR_DIR)/a2a_top/4_eco.log

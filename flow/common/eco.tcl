@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_settings.tcl
 
 # Read the routed design
-read_db $results_dir/4_route.odb
+read_db $results_dir/$::env(ECO_FROM)
 layout_keep_logic
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
@@ -62,16 +62,16 @@ if {[llength $ports] > 0} {
   detailed_route {*}$route_options
 }
 
-# Repair each sign-off mode on extracted wires
+# Repair one sign-off mode on extracted wires
 # The flow's own constraints false-path hold across the clock crossing and time every mode at
 # once; sign-off times scan shift with both clocks in phase, so the crossing's core-side D pins
-# get their hold repair here.
-foreach mode $eco_modes {
-  read_sdc $::env(CONSTRAINT_DIR)/$mode.sdc
-  puts "eco: repair in mode $mode"
-  layout_repair_routed $hold_margin $extract_options $route_options
-  report_corner_slack "eco: $mode"
-}
+# get their hold repair here. Each mode runs in a session of its own, since constraints read
+# one after another add up.
+set mode $::env(ECO_MODE)
+read_sdc $::env(CONSTRAINT_DIR)/$mode.sdc
+puts "eco: repair in mode $mode"
+layout_repair_routed $hold_margin $extract_options $route_options
+report_corner_slack "eco: $mode"
 
 # Check the wires afresh
 file delete $results_dir/4_eco_drc.rpt
@@ -92,5 +92,5 @@ if {[llength $ports] > 0} {
 filler_placement $fill_cells
 global_connect
 check_placement
-write_db $results_dir/4_eco.odb
-puts "eco: done"
+write_db $results_dir/$::env(ECO_TO)
+puts "eco: $mode done"
