@@ -2,8 +2,8 @@
 Chomutov-A2A integration
 =========================
 
-Chomutov-A2A is delivered as one hard block, ``a2a_top``, of 307.6 x 410.4 um
-(run "margins for the lanes" of the Runs record), built on ASAP7 and timed at
+Chomutov-A2A is delivered as one hard block, ``a2a_top``, of 317.952 x 419.040 um
+(Runs record, section Routing the top), built on ASAP7 and timed at
 1.0625 GHz (941 ps). It contains the spine and four placed instances of the
 hardened slice, ``a2a_slice``. You place it with the DMA engine beside its
 north edge and the MAC's network ports toward its south edge, and you connect
@@ -88,7 +88,7 @@ Clocks and resets
      - Notes
    * - ``core_clk``
      - 941 ps in ``func`` and ``bist``, 10 ns in ``shift``
-     - Enters on the west edge 14.96 um above the southwest corner, on M6
+     - Enters on the west edge 19.28 um above the southwest corner, on M6
    * - ``apb_clk``
      - 10 ns in every mode
      - Asynchronous to ``core_clk``, except in ``shift``, where both run in
@@ -149,7 +149,7 @@ Pins
    * - West
      - ``core_clk``
      - M6
-     - 14.96 um above the southwest corner
+     - 19.28 um above the southwest corner
    * - East
      - None
      -

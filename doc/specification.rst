@@ -41,7 +41,7 @@ are given in the Interface.
      - 156,353 cells at synthesis, of which 31,667 are in each slice and
        29,685 in the spine (section Measured sizes)
    * - Outlines
-     - Slice 123.552 x 185.760 um, die 307.6 x 410.4 um (section Outlines)
+     - Slice 123.552 x 185.760 um, die 317.952 x 419.040 um (section Outlines)
    * - ``CHUNKS_PER_PEER``
      - 32, the receive window and credit limit of each peer. The RTL takes 32,
        64 or 128 (section Window and round trip).
@@ -528,6 +528,21 @@ Padding the spine leaves means that a path between a slice and the spine sees
 only the OCV of its own branches, not the whole slice tree. Skew and hold are
 checked flat at SS and FF.
 
+As built, the trunk leaves the pin through a buffer beside it, runs north up
+the west margin and then east along the middle channel, with a BUFx24 (SLVT)
+about every 110 um on M6 and M7 wires of three times the minimum width and
+twice the spacing. At the centre it feeds two branch buffers on the spine's
+axis, each level with the clock pins of one slice pair, and the root of the
+spine's tree. The tree builder builds the spine's tree from that root for skew
+alone, with a 40 ps slew aim, and each SRAM gets a buffer of its own beside
+its nearest register's leaf. The flow then pads the earlier side, either the
+spine's root or both slice branches behind one delay chain, until the spine's
+mean register arrival meets the slice pin arrival plus the slice latency. The
+APB tree is padded to the core registers too, since scan shift runs both
+clocks in phase and the APB crossing's core-side flops keep their hold checks.
+The slice builds its own tree for skew alone as well, aims its mean insertion
+at about 254 ps at placement, and adds root delays if it falls short.
+
 Resets
 ------
 
@@ -651,16 +666,18 @@ core for 6,073 um² of standard cells, 11,691 um² in all, and 22,058 um² of co
 (121.3 x 181.9 um), which the margins and snapping take to 123.552 x 185.760
 um. The placed slice is at 54% utilization in that run.
 
-The die is 307.6 x 410.4 um (run "margins for the lanes"). Across, two slices
-of 123.552 um, a spine of 50.112 um and two side margins of 5.184 um make
-307.584 um. Down, two slices of 185.760 um, the 8.64 um channel, a south margin
-of 12.96 um and a north margin of 17.28 um make 410.4 um. The north and south
-margins hold the lane registers under the pins and the horizontal tracks that
-take the lanes into the spine. The north margin is 4.32 um taller, because the
-host lanes of all four slices enter the spine there beside the tables. Narrower
-margins overflowed global routing (Runs record, section Top overflow). On the
-slice outline from the synthesized area alone the die would be 298.9 x 397.4
-um.
+The die is 317.952 x 419.040 um (Runs record, section Routing the top). Across,
+two slices of 123.552 um, a spine of 60.48 um and two side margins of 5.184 um
+make 317.952 um. Down, two slices of 185.760 um, the 8.64 um channel, a south
+margin of 17.28 um and a north margin of 21.6 um make 419.04 um. The north and
+south margins hold the lane registers and port buffers under the pins and the
+horizontal tracks that take the lanes into the spine. The north margin is 4.32
+um taller, because the host lanes of all four slices enter the spine there
+beside the tables. Narrower margins and a 50.112 um spine overflowed global
+routing or left detailed routing thousands of markers at the spine's northwest
+corner (Runs record, sections Top overflow and Routing the top). On the slice
+outline from the synthesized area alone the die would be about 10 um narrower
+and 12 um shorter.
 
 Slice layout
 ------------
@@ -708,7 +725,7 @@ therefore 0.184 um apart and use about 26% of the M4 tracks (48 nm pitch).
 Spine layout
 ------------
 
-The spine is 50.112 um wide. Its mid-line carries the north-south lane
+The spine is 60.48 um wide. Its mid-line carries the north-south lane
 crossings (about 1,400 nets) and the clock centre, so the floorplan keeps
 units out of the middle with two placement regions. The north region holds the
 two table SRAMs, stacked on the centre line at the north end and facing west,
@@ -730,9 +747,9 @@ M7 with at least two tracks (128 nm) from pin to pin. Because the lanes end in t
 spine, each edge's pins take the shortest stretch of the edge, centred on the
 spine, that holds them with one slot in five left free for the M7 straps and
 the pin placer. This is 1,336 × 2 × 0.064 / 0.8 = 214 um of the north edge and
-1,366 × 2 × 0.064 / 0.8 = 219 um of the south edge, of 307.6 um. APB, the
+1,366 × 2 × 0.064 / 0.8 = 219 um of the south edge, of 317.952 um. APB, the
 resets and test sit on the west edge on M6, in the order that the pin placer
-chooses. ``core_clk`` enters on the west edge on M6, 14.96 um above the
+chooses. ``core_clk`` enters on the west edge on M6, 19.28 um above the
 southwest corner. The counts below are taken from the port tables of the
 Interface.
 
