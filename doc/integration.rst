@@ -43,11 +43,11 @@ the top's layout with everything that it needs from the slice, and
      - ``build/pnr/a2a_slice/5_final.spef``
      - final
    * - LEF abstract
-     - not built
+     - ``build/pnr/a2a_top/a2a_top.lef``
      - ``build/pnr/a2a_slice/a2a_slice.lef``
      - views
    * - Liberty at SS, TT and FF
-     - not built
+     - ``build/views/a2a_top/a2a_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``
      - ``build/views/a2a_slice/a2a_slice_ss.lib``, ``_tt.lib`` and
        ``_ff.lib``
      - views
@@ -196,19 +196,12 @@ afterwards.
 What is open
 ============
 
-* No layout of either level has been routed to completion in a recorded run,
-  so the GDS, DEF, SPEF and final netlists above, and the slice's LEF and
-  Liberty views, do not exist yet as release views.
-* No LEF abstract or Liberty view of ``a2a_top`` is built, and you need both
-  to place and time the block in the chip.
-* The top's final stage has not run, so the merge of the slice's layout into
-  the top's GDS has not been checked.
-* Timing with extracted parasitics across both levels, insertion delay and
-  skew, IR drop, DRC and LVS have not been measured.
-* The placed slice netlist with scan flops ends undecided in the equivalence
-  check. The synthesized netlists are proved equal to the RTL.
-* When two receive lanes carry chunks for one slice, the spine does not yet
-  hold the second lane's TREADY low at the pins as the Interface, section
-  Where requests meet, states. A MAC that keeps the rules of the Interface,
+* ``a2a_slice`` is signed off. ``a2a_top`` fails its sign-off on setup by
+  18.5 ps on two endpoints and on static IR drop (2.94% against 2%), so its
+  views are not yet release views. The README lists every open item.
+* Flat timing across both levels misses at the top (setup -42.2 ps in func
+  and bist, hold -13.6 ps at FF), and the slice clock pins arrive at about
+  267 ps at SS against the plan's 250 ps.
+* A waiting receive lane takes one beat before its TREADY falls (Interface,
+  section Where requests meet). A MAC that keeps the rules of the Interface,
   section Network side, never presents that case.
-* The scan shift check of all 56 chains has not run on a layout netlist.
