@@ -15,15 +15,16 @@ a2a_slice,timed_endpoints,69006
 a2a_slice,wire_length_um,338598
 a2a_top,bench_bist_cycles,2594
 a2a_top,bench_cycles_per_kbeat,1234
-a2a_top,cell_area_um2,8179.15
+a2a_top,cell_area_um2,8207.43
 a2a_top,core_area_um2,129936
 a2a_top,die_area_um2,133235
 a2a_top,excepted_endpoints,368
 a2a_top,exceptions,12
-a2a_top,hold_slack_ns,-0.005123
+a2a_top,hold_slack_ns,0.002211
 a2a_top,max_delays_ns,0.941
 a2a_top,period_ns,0.941
-a2a_top,setup_slack_ns,-0.001036
+a2a_top,power_mw,182.262
+a2a_top,setup_slack_ns,-0.018502
 a2a_top,synth_cells,31684
 a2a_top,timed_endpoints,73281
-a2a_top,wire_length_um,1.00318e+06
+a2a_top,wire_length_um,1.00497e+06
