@@ -21,3 +21,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze from 53% utilization: 123.552 x 185.760 um
+max = 22952

@@ -68,3 +68,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_kbeat"   # slowest slice and network direction, uniform all-to-all workload
 max = 1333
+
+[[goal]]
+figure = "die_area_um2"        # die fixed at RTL freeze: 317.952 x 419.040 um around the slice outline
+max = 133235
