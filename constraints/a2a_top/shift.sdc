@@ -8,6 +8,27 @@ set scan_budget 4000
 
 source [file join $constraint_folder clocks.sdc]
 
+# Drop the functional D checks of the scan flops
+# While the scan enable is high, each scan flop takes its scan input, so nothing captured at D
+# matters in shift. The scan flop's Liberty still checks D without a condition, which would time
+# every functional path (the APB crossing among them) as a shift path. The flops are found from
+# the scan enable before it is held, since a constant blocks the trace. The chains, their lockup
+# latches and every flop outside the enable's reach stay timed. The scan shift simulation
+# (make scan-shift) flushes every chain with hashed patterns while the logic at the D pins follows
+# the shifted state, and fails if any scan flop took its D input.
+set scan_flop_data {}
+foreach pin [get_fanout -from [get_ports test_se] -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $pin lib_pin_name] eq "SE" && [string match SDF* [get_property $cell ref_name]]} {
+    foreach data [get_pins -of_objects $cell] {
+      if {[get_property $data lib_pin_name] eq "D"} {
+        lappend scan_flop_data $data
+      }
+    }
+  }
+}
+set_false_path -to $scan_flop_data
+
 # Hold the scan enable high, so every chain shifts
 set_case_analysis 1 [get_ports test_se]
 

@@ -211,25 +211,12 @@ set mean [mean_clock_arrival core_clk slow]
 puts [format "cts: spine registers at %.1f ps, slice registers at %.1f ps, %d spine and %d slice delays" \
   $mean $aim $spine_delays $slice_delays]
 
-# Pad the APB tree up to the core registers
-# Scan shift runs both clocks in phase, and the core-side D pins of the APB crossing keep their
-# hold checks there, so the short APB tree would miss hold by some 350 ps against the core tree.
-set apb_net [[$block findBTerm apb_clk] getNet]
-set apb_aim [mean_clock_arrival core_clk slow]
-set apb_delays 0
-while {[set apb_mean [mean_clock_arrival apb_clk slow]] < $apb_aim - $balance_tolerance && $apb_delays < $apb_delay_limit} {
-  insert_buffer -net [$apb_net getName] -buffer_cell $clock_delay_buffer \
-    -buffer_name clock_apb_delay -net_name clock_apb_delay
-  incr apb_delays
-  estimate_parasitics -placement
-}
-puts [format "cts: APB registers at %.1f ps with %d delays, core registers at %.1f ps" $apb_mean $apb_delays $apb_aim]
 detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin at both corners
 puts "cts: setup repair"
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 puts "cts: hold repair"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

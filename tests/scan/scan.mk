@@ -10,10 +10,11 @@ SCAN_CELLS := $(addprefix $(SCAN_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 SCAN_SRAM := tb/models/fakeram_256x64.sv
 
-# Broken copies for the negative runs: a chain cut before an element (port, index from scan in), and
-# the scan inputs of two chains of equal length exchanged at one index
-SCAN_BREAKS_slice ?= cut:5:400 cross:1:2:300
-SCAN_BREAKS_top ?= cut:48:200 cross:49:50:600
+# Broken copies for the negative runs: a chain cut before an element (port, index from scan in),
+# the scan inputs of two chains of equal length exchanged at one index, and one element's scan
+# enable held low, so that it takes its D input in shift as the shift constraints assume it never does
+SCAN_BREAKS_slice ?= cut:5:400 cross:1:2:300 capture:7:500
+SCAN_BREAKS_top ?= cut:48:200 cross:49:50:600 capture:52:700
 
 SCAN_SLICE_FILES = --slice-netlist $(SCAN_PNR)/a2a_slice/5_final.v --slice-chains $(SCAN_PNR)/a2a_slice/chains.txt
 SCAN_PREP_slice = $(SCAN_SLICE_FILES) --ports 12
@@ -52,7 +53,7 @@ scan-shift-negative-slice scan-shift-negative-top: scan-shift-negative-%:
 	@missed=""; \
 	for change in $(SCAN_BREAKS_$*); do \
 	  start=$$(date +%s); kind=$${change%%:*}; folder=$(SCAN_DIR)/$*_$$kind; \
-	  expected=$$(echo $$change | cut -d: -f2- | tr ':' '\n' | head -n $$([ $$kind = cut ] && echo 1 || echo 2) | sort -n | tr '\n' ' '); \
+	  expected=$$(echo $$change | cut -d: -f2- | tr ':' '\n' | head -n $$([ $$kind = cross ] && echo 2 || echo 1) | sort -n | tr '\n' ' '); \
 	  $(call scan_run,$*,$$folder,$$change); \
 	  found=$$(sed -n 's/^scan: port \([0-9]*\) FAIL.*/\1/p' $$folder/sim.log | sort -n | tr '\n' ' '); \
 	  if grep -q '^scan: FAIL, ' $$folder/sim.log && [ "$$found" = "$$expected" ]; then \

@@ -62,21 +62,26 @@ def escaped(name):
     return "\\" + name + " "
 
 
-# Find the SI connection of a chain element in netlist text
-def si_span(text, name):
+# Find a pin's connection of a chain element in netlist text
+def pin_span(text, name, pin="SI"):
     start = text.find(" " + escaped(name) + " (")
     if start < 0:
         start = text.find(" " + name + " (")
     if start < 0:
         fail(f"element {name} not found in the netlist")
     end = text.find(";", start)
-    match = re.search(r"\.SI\(([^()]*)\)", text[start:end])
+    match = re.search(r"\." + pin + r"\(([^()]*)\)", text[start:end])
     if not match:
-        fail(f"element {name} has no SI connection")
+        fail(f"element {name} has no {pin} connection")
     return start + match.start(1), start + match.end(1)
 
 
-# Break the netlist on purpose: cut a chain at an element, or exchange the scan inputs of two chains
+def si_span(text, name):
+    return pin_span(text, name, "SI")
+
+
+# Break the netlist on purpose: cut a chain at an element, exchange the scan inputs of two chains,
+# or hold one element's scan enable low, so that it takes its D input in shift
 def mutate(text, chains, spec):
     by_port = {chain["port"]: chain for chain in chains}
     kind, _, rest = spec.partition(":")
@@ -95,6 +100,12 @@ def mutate(text, chains, spec):
         for (begin, end), net in sorted(zip(spans, reversed(nets)), reverse=True):
             text = text[:begin] + net + text[end:]
         return text
+    if kind == "capture":
+        port, index = map(int, rest.split(":"))
+        name = by_port[port]["elements"][index][0]
+        begin, end = pin_span(text, name, "SE")
+        print(f"scan-prep: holding the scan enable of element {index} of port {port} ({name}) low, was {text[begin:end]}")
+        return text[:begin] + "1'b0" + text[end:]
     fail(f"unknown change {spec}")
 
 
@@ -107,7 +118,7 @@ def main():
     parser.add_argument("--top-chains")
     parser.add_argument("--slices", type=int, default=4)
     parser.add_argument("--ports", type=int, required=True)
-    parser.add_argument("--mutate", help="cut:PORT:INDEX or cross:PORT:PORT:INDEX, on the outermost level")
+    parser.add_argument("--mutate", help="cut:PORT:INDEX, cross:PORT:PORT:INDEX or capture:PORT:INDEX, on the outermost level")
     args = parser.parse_args()
 
     out = Path(args.out)
