@@ -8,9 +8,10 @@ proc layout_keep_logic {} {
   set_opt_config -keep_logic 1
 }
 
-# Repair hold on extracted wires and route the changed nets
-proc layout_repair_routed {hold_margin extract_options route_options} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_options -route_args $route_options
+# Repair setup and hold on extracted wires and route the changed nets
+proc layout_repair_routed {setup_margin hold_margin extract_options route_options} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_options \
+    -route_args $route_options
 }
 
 # Hold a list of nets to a range of routing layers
