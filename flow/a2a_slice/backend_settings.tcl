@@ -21,6 +21,8 @@ set insertion_window {230 270}
 set insertion_aim 254
 
 # Timing repair
+# Sign-off reads the slice's setup slack better than the router does, so setup repair aims at zero.
+set setup_margin 0
 set hold_margin 10
 
 # Routing

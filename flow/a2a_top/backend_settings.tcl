@@ -31,9 +31,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set branch_delay_buffer BUFx24_ASAP7_75t_SL
 set clock_delay_limit 24
 set balance_tolerance 8.0
-set apb_delay_limit 40
 
 # Timing repair
+# Sign-off read the top's setup slack 9 ps worse than the router's own timing on extracted wires
+# (second whole sign-off), so setup repair aims 15 ps above zero.
+set setup_margin 15
 set hold_margin 10
 
 # Routing

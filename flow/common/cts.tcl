@@ -84,7 +84,7 @@ puts [format "cts: mean insertion %.1f ps at the slow corner with %d root delays
 
 # Repair setup, then hold with a margin at both corners
 puts "cts: setup repair"
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 puts "cts: hold repair"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -70,7 +70,7 @@ if {[llength $ports] > 0} {
 set mode $::env(ECO_MODE)
 read_sdc $::env(CONSTRAINT_DIR)/$mode.sdc
 puts "eco: repair in mode $mode"
-layout_repair_routed $hold_margin $extract_options $route_options
+layout_repair_routed $setup_margin $hold_margin $extract_options $route_options
 report_corner_slack "eco: $mode"
 
 # Check the wires afresh

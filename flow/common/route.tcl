@@ -35,7 +35,7 @@ report_corner_slack "route: global"
 # Repair timing against the global routes
 puts "route: repair on global routes"
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/4_route_congestion.rpt
@@ -65,7 +65,7 @@ write_db $results_dir/4_2_detail.odb
 # than the global routes did, which takes them below the hold margin.
 puts "route: repair on extracted wires"
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
-layout_repair_routed $hold_margin $extract_options $route_options
+layout_repair_routed $setup_margin $hold_margin $extract_options $route_options
 report_corner_slack "route: routed repaired"
 
 # Check the wires afresh
