@@ -19,14 +19,15 @@ ROUTED_STAGE_a2a_top = 4_eco
 BACKEND_COMMON_a2a_slice = $(PNR_SDC_FILES_a2a_slice) flow/common/corners.tcl flow/common/reports.tcl $(PNR_HOOKS) \
   flow/a2a_slice/settings.tcl flow/a2a_slice/backend_settings.tcl
 BACKEND_COMMON_a2a_top = $(PNR_SDC_FILES_a2a_top) flow/common/corners.tcl flow/common/reports.tcl $(PNR_HOOKS) \
-  flow/a2a_top/settings.tcl flow/a2a_top/backend_settings.tcl $(SLICE_VIEWS) $(SLICE_LEF) $(SLICE_GDS)
+  flow/a2a_top/settings.tcl flow/a2a_top/backend_settings.tcl $(SLICE_VIEWS) $(SLICE_LEF)
 BACKEND_CTS_SCRIPT_a2a_slice = flow/common/cts.tcl flow/common/macro_clock.tcl
 BACKEND_CTS_SCRIPT_a2a_top = flow/a2a_top/cts.tcl flow/common/macro_clock.tcl
 BACKEND_INPUTS_3_cts = $(PNR_DIR)/$(1)/2_place.sha256 $(BACKEND_COMMON_$(1)) $(BACKEND_CTS_SCRIPT_$(1))
 BACKEND_INPUTS_4_route = $(PNR_DIR)/$(1)/3_cts.sha256 $(BACKEND_COMMON_$(1)) flow/common/route.tcl
 BACKEND_INPUTS_4_eco = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) flow/common/eco.tcl flow/$(1)/eco_settings.tcl
+# Only the top's final layout reads the slice's GDS, which it merges
 BACKEND_INPUTS_5_final = $(PNR_DIR)/$(1)/$(ROUTED_STAGE_$(1)).sha256 $(BACKEND_COMMON_$(1)) \
-  flow/common/finish.tcl flow/common/gds_merge.py
+  flow/common/finish.tcl flow/common/gds_merge.py $(if $(filter a2a_top,$(1)),$(SLICE_GDS))
 BACKEND_INPUTS_views = $(PNR_DIR)/$(1)/5_final.sha256 $(BACKEND_COMMON_$(1)) flow/common/views.tcl
 BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES) views,$(PNR_DIR)/$(level)/$(stage).sha256)) \
   $(PNR_DIR)/a2a_top/4_eco.sha256
@@ -70,7 +71,8 @@ $(PNR_DIR)/a2a_top/4_eco.sha256: $(PNR_DIR)/a2a_top/4_route.odb
 $(PNR_DIR)/a2a_top/5_final.sha256: $(PNR_DIR)/a2a_top/4_eco.odb
 $(PNR_DIR)/a2a_slice/views.sha256: $(PNR_DIR)/a2a_slice/5_final.odb
 $(PNR_DIR)/a2a_top/views.sha256: $(PNR_DIR)/a2a_top/5_final.odb
-$(PNR_DIR)/a2a_top/3_cts.sha256: $(SLICE_VIEWS) $(SLICE_GDS)
+$(PNR_DIR)/a2a_top/3_cts.sha256: $(SLICE_VIEWS) $(SLICE_LEF)
+$(PNR_DIR)/a2a_top/5_final.sha256: $(SLICE_GDS)
 
 # Clock tree, timing repair at the slow and fast corners
 $(PNR_DIR)/%/3_cts.odb: $(PNR_DIR)/%/3_cts.sha256

@@ -68,5 +68,10 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(gds_file)
+# Write without time stamps, so that equal inputs give equal bytes and later stages rerun only
+# when the layout itself changed
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}, {merged.cells()} cells")
