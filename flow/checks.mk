@@ -24,8 +24,9 @@ SLVT_LIMIT ?= 28
 CHAIN_COUNT_a2a_slice = 12
 CHAIN_COUNT_a2a_top = 8
 CHAIN_SPREAD_LIMIT ?= 10
-# The specification gives no tolerance on the utilization, so the floorplan check's band is used
-OUTLINE_UTILIZATION_BAND ?= 3
+# Margin and snapping of the slice outline, as the specification derives it
+OUTLINE_CORE_MARGIN ?= 1.08
+OUTLINE_SNAP ?= 0.432 2.16
 
 # Inputs, which the negative tests replace with tampered copies
 CHECK_SDC_DIR ?= constraints
@@ -50,7 +51,7 @@ check_environment = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PNR_PLATFORM) LEVEL=$
   CHECK_TOP=$(1) CHECK_NETLISTS="$(CHECK_NETLISTS_$(1))" CHECK_SPEFS="$(CHECK_SPEFS_$(1))" CHECK_SRAM=$(CHECK_SRAM) \
   CHECK_SLICE_INSTANCES="$(CHECK_SLICE_INSTANCES_$(1))" CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SLICE_PIN_LIMIT=$(CLOCK_SLICE_PIN_LIMIT) SRAM_SLACK_LIMIT=$(SRAM_SLACK_LIMIT) \
-  OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) OUTLINE_UTILIZATION_BAND=$(OUTLINE_UTILIZATION_BAND) \
+  OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) OUTLINE_CORE_MARGIN=$(OUTLINE_CORE_MARGIN) OUTLINE_SNAP="$(OUTLINE_SNAP)" \
   OUTLINE_ASPECT_TOLERANCE=$(OUTLINE_ASPECT_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT) \
   CHAIN_COUNT=$(CHAIN_COUNT_$(1)) CHAIN_SPREAD_LIMIT=$(CHAIN_SPREAD_LIMIT) \
   CHECK_SPECIFICATION=$(abspath $(CHECK_SPECIFICATION)) CHECK_CHAINS=$(abspath $(CHECK_CHAINS_$(1)))
@@ -100,12 +101,13 @@ $(foreach level,$(CHECK_LEVELS),check-sram-$(level)): check-sram-%:
 	  CORNERS=slow CHECK_MODE=func CHECK_SDC=$(abspath $(CHECK_SDC_DIR))/$*/func.sdc); \
 	test $$failed -eq 0
 
-# Measure utilization and outline on the routed database
+# Hold the outline to its derivation from the frozen netlist, and report the utilization
+outline_inputs = CHECK_DATABASE=$(CURDIR)/$(PNR_DIR)/$(1)/5_final.odb CHECK_PLACE_REPORT=$(CURDIR)/$(PNR_DIR)/$(1)/2_place.rpt \
+  CHECK_SYNTH_NETLIST=$(CURDIR)/$(SYNTH_DIR)/$(1)/netlist.v
 $(foreach level,$(CHECK_LEVELS),check-outline-$(level)): check-outline-%:
 	@mkdir -p $(CHECKS_DIR)/$*
 	@failed=0; \
-	$(call check_run,outline,$*,scripts/outline_check.tcl,$(CHECKS_DIR)/$*/outline.log,\
-	  CHECK_DATABASE=$(CURDIR)/$(PNR_DIR)/$*/5_final.odb); \
+	$(call check_run,outline,$*,scripts/outline_check.tcl,$(CHECKS_DIR)/$*/outline.log,$(call outline_inputs,$*)); \
 	test $$failed -eq 0
 
 # Count SLVT cells of each level
@@ -178,7 +180,7 @@ check-sram-negative:
 	  CORNERS=slow CHECK_MODE=func CHECK_SDC=$(abspath $(CHECK_SDC_DIR))/$(NEGATIVE_LEVEL)/func.sdc SRAM_SLACK_LIMIT=200); \
 	$(call expect_failure,sram,$(NEGATIVE_DIR)/sram.log,^sram: FAIL .*into the SRAM,a 200 ps slack limit)
 
-# State another slice outline in a copy of the specification
+# State another slice outline in a copy of the specification, and size it at 60%
 check-outline-negative:
 	@mkdir -p $(NEGATIVE_DIR)
 	@sed 's/Slice 123\.552 x 185\.760 um/Slice 123.552 x 190.080 um/; s/die 307\.6 x 410\.4 um/die 307.6 x 414.7 um/' \
@@ -187,8 +189,12 @@ check-outline-negative:
 	  || { echo "outline: negative test FAILED, the outline was not changed in the copy"; exit 1; }
 	@failed=0; \
 	$(call check_run,outline,$(NEGATIVE_LEVEL),scripts/outline_check.tcl,$(NEGATIVE_DIR)/outline.log,\
-	  CHECK_DATABASE=$(CURDIR)/$(PNR_DIR)/$(NEGATIVE_LEVEL)/5_final.odb CHECK_SPECIFICATION=$(abspath $(NEGATIVE_DIR))/specification.rst); \
+	  $(call outline_inputs,$(NEGATIVE_LEVEL)) CHECK_SPECIFICATION=$(abspath $(NEGATIVE_DIR))/specification.rst); \
 	$(call expect_failure,outline,$(NEGATIVE_DIR)/outline.log,^outline: FAIL outline,a stated outline 4.32 um taller)
+	@failed=0; \
+	$(call check_run,outline,$(NEGATIVE_LEVEL),scripts/outline_check.tcl,$(NEGATIVE_DIR)/outline_utilization.log,\
+	  $(call outline_inputs,$(NEGATIVE_LEVEL)) OUTLINE_UTILIZATION=60); \
+	$(call expect_failure,outline,$(NEGATIVE_DIR)/outline_utilization.log,^outline: FAIL derived,an outline sized at 60% utilization)
 
 # Lower the SLVT limit to 1%
 check-slvt-negative:

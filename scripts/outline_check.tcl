@@ -82,17 +82,68 @@ if {[catch {
     $standard $total $design_area $design_utilization]
 
   if {$level eq "a2a_slice"} {
-    # Hold the slice's utilization, counted as the specification sizes it
-    set target $::env(OUTLINE_UTILIZATION)
-    set band $::env(OUTLINE_UTILIZATION_BAND)
-    check utilization [expr {abs($total - $target) <= $band}] \
-      [format "%.1f%% standard cells and SRAMs over the core, target %s%% within %s points" $total $target $band]
+    # Size the outline from the frozen netlist as the specification derives it
+    # Each flop counts at its scan twin's size, the core holds the standard cells and SRAMs at the
+    # target utilization as a 2:3 rectangle, and the margins and snapping give the die.
+    set db [ord::get_db]
+    set synth_cells 0.0
+    set synth_srams 0.0
+    set counted 0
+    set file [open $::env(CHECK_SYNTH_NETLIST)]
+    while {[gets $file line] >= 0} {
+      if {![regexp {^\s+([A-Za-z0-9_]+)\s+\S+\s*\($} $line -> name]} {
+        continue
+      }
+      if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+        set name SDFHx${drive}_ASAP7_75t_$vt
+      }
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} {
+        error "unknown cell $name in $::env(CHECK_SYNTH_NETLIST)"
+      }
+      set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+      if {[$master isBlock]} {
+        set synth_srams [expr {$synth_srams + $area}]
+      } else {
+        set synth_cells [expr {$synth_cells + $area}]
+      }
+      incr counted
+    }
+    close $file
+    if {$counted == 0} {
+      error "no cells read from $::env(CHECK_SYNTH_NETLIST)"
+    }
+    set target [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
+    set height_per_width 1.5
+    set margin $::env(OUTLINE_CORE_MARGIN)
+    lassign $::env(OUTLINE_SNAP) snap_x snap_y
+    set core_size [expr {($synth_cells + $synth_srams) / $target}]
+    set core_width [expr {sqrt($core_size / $height_per_width)}]
+    set derived_width [expr {ceil(($core_width + 2 * $margin) / $snap_x - 1e-9) * $snap_x}]
+    set derived_height [expr {ceil(($core_width * $height_per_width + 2 * $margin) / $snap_y - 1e-9) * $snap_y}]
+    puts [format "outline: frozen netlist %d cells, %.0f um2 of standard cells at scan size, %.0f um2 of SRAMs" \
+      $counted $synth_cells $synth_srams]
+    check derived [expr {abs($width - $derived_width) < 0.001 && abs($height - $derived_height) < 0.001}] \
+      [format "%.3f x %.3f um, derived %.3f x %.3f um from %s%% utilization at 2:3" \
+        $width $height $derived_width $derived_height $::env(OUTLINE_UTILIZATION)]
 
-    # Hold the slice to a 2:3 rectangle and to its stated outline
+    # Hold the slice to a 2:3 rectangle
     set ratio [expr {$width / $height}]
     set aspect_error [expr {100.0 * abs($ratio / (2.0 / 3.0) - 1)}]
     check aspect [expr {$aspect_error <= $::env(OUTLINE_ASPECT_TOLERANCE)}] \
       [format "width/height %.4f, %.2f%% from 2:3, limit %s%%" $ratio $aspect_error $::env(OUTLINE_ASPECT_TOLERANCE)]
+
+    # Report the placed and routed utilization beside it
+    # Buffers, the clock tree and repair add cells after the outline is fixed, so these figures
+    # are reported, not held to the target.
+    set file [open $::env(CHECK_PLACE_REPORT)]
+    set place_report [read $file]
+    close $file
+    if {![regexp {Design area ([0-9.]+) um\^2} $place_report -> placed_area]} {
+      error "no design area in $::env(CHECK_PLACE_REPORT)"
+    }
+    puts [format "outline: REPORTED utilization placed %.1f%%, routed %.1f%%, standard cells and SRAMs over the core, sized at %s%%" \
+      [expr {100.0 * $placed_area / $core_area}] $total $::env(OUTLINE_UTILIZATION)]
     lassign [stated_outline $specification Slice] stated_width stated_height tolerance
   } else {
     lassign [stated_outline $specification die] stated_width stated_height tolerance
