@@ -56,12 +56,33 @@ foreach netlist $::env(CHECK_NETLISTS) {
 link_design -hier $::env(CHECK_TOP)
 puts "$check_prefix: $::env(LEVEL) linked flat from [llength $::env(CHECK_NETLISTS)] netlists, mode $mode, corner $corner"
 
+# Find the clock pin of each slice
+set slice_clock_pins {}
+set slice_instances [expr {[info exists ::env(CHECK_SLICE_INSTANCES)] ? $::env(CHECK_SLICE_INSTANCES) : ""}]
+foreach instance $slice_instances {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet $instance/core_clk] -filter "direction == input"]
+  if {$pins eq ""} {
+    error "no clock load found behind $instance/core_clk"
+  }
+  lappend slice_clock_pins {*}$pins
+}
+
 # Read the wires, the constraints and the wires again
 # The constraints set port loads after the wires are read, and a load set that late is timed
 # wrongly until the wires are read again.
+# The clock is stopped at the slices' clock pins while the constraints are read, so that the
+# port budgets count from the mean arrival at the top's own registers. Sign-off times the slices
+# as macros and leaves them out of that mean. Their registers, which the clock reaches about
+# 40 ps after the spine's at SS, would otherwise move the reference pin into a slice.
 set ::clock_tree_built 1
 read_parasitics
+if {[llength $slice_clock_pins]} {
+  set_disable_timing $slice_clock_pins
+}
 read_sdc $sdc
+if {[llength $slice_clock_pins]} {
+  unset_disable_timing $slice_clock_pins
+}
 read_parasitics
 
 # Check that every driver with a load has its wires
