@@ -31,6 +31,8 @@ set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set branch_delay_buffer BUFx24_ASAP7_75t_SL
 set clock_delay_limit 24
 set balance_tolerance 8.0
+# Clock arrival at the slice pins that the slice's budgets assume, at the slow corner
+set slice_pin_window 250.0
 
 # Timing repair
 # Sign-off read the top's setup slack 9 ps worse than the router's own timing on extracted wires

@@ -196,20 +196,27 @@ while {[set mean [mean_clock_arrival core_clk slow]] < $aim - $balance_tolerance
   incr spine_delays
   estimate_parasitics -placement
 }
+# A slice delay also unloads the centre net and so brings the spine root earlier, so the spine's
+# arrival is read again after each one. No delay may take the slice pins past their window.
 set slice_delays 0
+set step 0.0
 set branch_pins [list [get_pins clock_htree_north/A] [get_pins clock_htree_south/A]]
-while {$mean > $aim + $balance_tolerance && $slice_delays < $clock_delay_limit} {
+while {$mean > $aim + $balance_tolerance && $slice_delays < $clock_delay_limit
+       && $pin_arrival + $step <= $slice_pin_window} {
+  set before $pin_arrival
   set delay [insert_buffer -load_pins $branch_pins -buffer_cell $branch_delay_buffer -location $location \
     -buffer_name clock_slice_delay -net_name clock_slice_delay]
   set branch_pins [list [get_pins [$delay getName]/A]]
   incr slice_delays
   estimate_parasitics -placement
   set pin_arrival [slice_pin_arrival $slice_pins]
+  set step [expr {$pin_arrival - $before}]
   set aim [expr {$pin_arrival + $slice_latency}]
+  set mean [mean_clock_arrival core_clk slow]
 }
 set mean [mean_clock_arrival core_clk slow]
-puts [format "cts: spine registers at %.1f ps, slice registers at %.1f ps, %d spine and %d slice delays" \
-  $mean $aim $spine_delays $slice_delays]
+puts [format "cts: spine registers at %.1f ps, slice registers at %.1f ps, slice pins at %.1f ps, %d spine and %d slice delays" \
+  $mean $aim $pin_arrival $spine_delays $slice_delays]
 
 detailed_placement
 estimate_parasitics -placement
