@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/ci.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include tests/unit/stage_xbar/unit.mk
@@ -14,6 +15,7 @@ include tests/unit/slice_smoke/unit.mk
 include tests/unit/spine_smoke/unit.mk
 include tests/bist_fault/bist_fault.mk
 include tests/scan/scan.mk
+include doc/generated/generated.mk
 
 .DEFAULT_GOAL := help
 SIGNOFF_OUT := build/signoff
@@ -23,7 +25,7 @@ LEVELS := a2a_slice a2a_top
 
 help:
 	@echo "tests:    make ci (what CI runs), unit, bench, bench-sim, bench-negative, bist-fault, model"
-	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow"
+	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow, handoff, integration-tables"
 	@echo "sign-off: make signoff (everything), signoff-ci, early, checks, scan-shift, reset-x, bist-cycles"
 
 # Unit and project tests
@@ -57,10 +59,29 @@ early-a2a_top: $(EARLY_NETLIST_a2a_top)
 	@echo "ci: early sign-off of a2a_top on $(EARLY_NETLIST_a2a_top), reports in $(EARLY_OUT)/a2a_top"
 	@$(SIGNOFF) run signoff/a2a_top.toml --early $(EARLY_NETLIST_a2a_top) -j $(THREADS) --out $(EARLY_OUT)/a2a_top
 
+# Supply feed points of the top's sign-off, from the floorplan's feed list
+# The sign-off configuration holds them as a generated file, which must match the floorplan.
+FEEDS_LIST = $(PNR_DIR)/a2a_top/supply_feeds.txt
+FEEDS_TOML = signoff/a2a_top.feeds.toml
+
+.PHONY: signoff-feeds signoff-feeds-check
+signoff-feeds: $(PNR_DIR)/a2a_top/1_floorplan.odb
+	@python3 scripts/supply_feeds.py $(FEEDS_LIST) $(FEEDS_TOML)
+
+signoff-feeds-check: $(PNR_DIR)/a2a_top/1_floorplan.odb
+	@mkdir -p build/feeds
+	@python3 scripts/supply_feeds.py $(FEEDS_LIST) build/feeds/a2a_top.feeds.toml
+	@if cmp -s build/feeds/a2a_top.feeds.toml $(FEEDS_TOML); then \
+	  echo "feeds: $(FEEDS_TOML) matches the floorplan"; \
+	else \
+	  echo "feeds: FAIL $(FEEDS_TOML) differs from the floorplan's feed list, run make signoff-feeds"; exit 1; \
+	fi
+
 # Rebuild every level to GDS, sign off each level in turn, and run the project's own checks
 # Sign-off runs one level at a time, since a whole run of the top takes most of the memory.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := signoff-full-a2a_slice signoff-full-a2a_top checks scan-shift reset-x bist-cycles
+SIGNOFF_STEPS := signoff-feeds-check signoff-full-a2a_slice signoff-full-a2a_top checks scan-shift reset-x bist-cycles \
+  integration-tables-check handoff
 
 .PHONY: signoff signoff-full-a2a_slice signoff-full-a2a_top
 signoff:

@@ -1,5 +1,5 @@
 # Chomutov-A2A top sign-off
-include = "signoff/a2a_top.limits.toml"
+include = ["signoff/a2a_top.limits.toml", "signoff/a2a_top.feeds.toml"]
 design = "design.json"
 patience = 4
 
@@ -107,6 +107,11 @@ reason = "lockup latch between the APB-clocked head of spine chain 0 and its cor
 [power]
 workload = "test=workload +slow_table_load"
 from_ns = "table_loaded_ns"
+
+# The feed points are a generated file, rebuilt from the floorplan by make signoff-feeds-check
+[[rebuilt]]
+committed = "signoff/a2a_top.feeds.toml"
+built = "build/feeds/a2a_top.feeds.toml"
 
 [[inserted]]
 hold = { test_se = 0 }
