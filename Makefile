@@ -77,25 +77,47 @@ signoff-feeds-check: $(PNR_DIR)/a2a_top/1_floorplan.odb
 	  echo "feeds: FAIL $(FEEDS_TOML) differs from the floorplan's feed list, run make signoff-feeds"; exit 1; \
 	fi
 
-# Rebuild every level to GDS, sign off each level in turn, and run the project's own checks
-# Sign-off runs one level at a time, since a whole run of the top takes most of the memory.
+# Rebuild every level to GDS, sign off each level, and run the project's own checks
+# The slice's sign-off runs beside the top's layout, and the project's checks beside the top's
+# sign-off, each side in a log of its own. Each pair fits in the machine's memory, the top's
+# sign-off taking about 13 GB.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := signoff-feeds-check signoff-full-a2a_slice signoff-full-a2a_top checks scan-shift reset-x bist-cycles \
-  integration-tables-check handoff
+SIGNOFF_THREADS_a2a_slice ?= 4
+SIGNOFF_THREADS_a2a_top ?= 8
+SIGNOFF_CHECKS := checks scan-shift reset-x bist-cycles integration-tables-check handoff
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+
+# Run make targets in turn into a log, and list the failed ones in a file: $(call signoff_steps,NAME,TARGETS)
+signoff_steps = for step in $(2); do \
+    echo "signoff: step $$step"; \
+    $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_LOGS)/$(1).failed; \
+  done > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 .PHONY: signoff signoff-full-a2a_slice signoff-full-a2a_top
 signoff:
-	@$(MAKE) --no-print-directory pnr-a2a_slice-backend pnr-a2a_top-backend
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	echo "signoff: slice layout, log in $(SIGNOFF_LOGS)/slice_layout.log"; \
+	$(call signoff_steps,slice_layout,pnr-a2a_slice-backend); \
+	echo "signoff: top layout and slice sign-off side by side, logs in $(SIGNOFF_LOGS)"; \
+	( $(call signoff_steps,top_layout,pnr-a2a_top-backend) ) & \
+	$(call signoff_steps,slice_signoff,signoff-full-a2a_slice); \
+	wait; \
+	$(call signoff_steps,feeds,signoff-feeds-check); \
+	echo "signoff: top sign-off and project checks side by side, logs in $(SIGNOFF_LOGS)"; \
+	( $(call signoff_steps,checks,$(SIGNOFF_CHECKS)) ) & \
+	$(call signoff_steps,top_signoff,signoff-full-a2a_top); \
+	wait; \
+	for log in slice_layout top_layout slice_signoff feeds top_signoff checks; do \
+	  grep -hE '^(signoff: step|SIGNOFF|checks: [0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration)' $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	failed=$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
+	echo "signoff: took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every level signed off and every check passed"
 
 signoff-full-a2a_slice signoff-full-a2a_top: signoff-full-%:
 	@echo "signoff: whole run of $*, reports in $(SIGNOFF_OUT)/$*"
-	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$*
 
 # Everything that continuous integration runs, with a count at the end
 CI_STEPS := slice_smoke spine_smoke signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \
