@@ -377,6 +377,20 @@ slice, and ``net_rx_slice_ready[s]`` shows whether a new chunk for slice s can
 be started. A receive lane's TREADY depends on the slice of the chunk that the
 lane carries.
 
+``net_rx_slice_ready[s]`` gives leave to start a chunk for slice s and says
+nothing about a chunk in progress. It is a register, set from the slice's own
+ready and from the other lanes in the cycle before, and it can fall inside a
+chunk when slice s takes no beat for a cycle (as it does during the first beats
+of every chunk, while the window check runs, and while no receive buffer is
+free) or when another lane shows a chunk for slice s. A fall inside a chunk does
+not ask you to pause or end that chunk. Keep presenting its beats, and the
+engine takes them as TREADY allows. While the lane that carries a chunk for
+slice s takes a beat at every edge and no other lane carries a chunk for slice
+s, the ready stays 1. Once the lane has taken beats at three edges in a row,
+``net_rx_slice_ready[s]`` is 1 at the third of them, so the next chunk for
+slice s can start right after the TLAST of a chunk that streams. A reset and
+BIST hold every ready low.
+
 Credit messages leave on ``net_crout`` when a window base moves, and at every
 operation start as a grant of ``CHUNKS_PER_PEER`` credits to every peer.
 Messages from the four slices share the port, and their order is free.
@@ -388,6 +402,8 @@ The MAC must:
   chunk for slice s,
 * keep the beats of one chunk together on one lane, in order (TVALID can drop
   between beats),
+* finish every chunk it has started, whatever ``net_rx_slice_ready`` does
+  meanwhile,
 * discard a transmit chunk cut off by a reset, which never shows TLAST,
 * discard the chunks and credit messages addressed to the engine while its core
   is in reset.

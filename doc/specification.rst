@@ -164,6 +164,10 @@ move and a new arrival never touch the same bit, because a chunk that maps to
 the bit of the base is outside the window. The moves are added to the peer's
 pending credit return count, which gives up what the credit output register
 loads in the same cycle, so no move is lost while the credit output is held.
+The order in which a slice returns the pending counts of its peers is free. A
+count that waits goes on taking its peer's moves and leaves whole when the
+credit output loads it, so the order changes only how the moves are split into
+messages and when they leave, and every move is returned.
 The count stays at or below ``CHUNKS_PER_PEER`` as long as every sender keeps
 to its credits. The moves count as credits whatever the scatter progress, and
 the 16 receive buffers limit how much is held in staging.
@@ -573,7 +577,8 @@ A core reset alone has these effects:
 * A transmit chunk cut off by the reset never shows TLAST, and the MAC must
   discard it.
 * An APB access to a register while the core is in reset ends with PSLVERR and
-  has no effect. After the reset the core side accepts a new request only once
+  has no effect. ``apb_prdata`` is free on such an access, as on every access
+  that ends with PSLVERR. After the reset the core side accepts a new request only once
   it has seen the handshake idle. The APB side sees every core reset pulse
   through its own synchronizer.
 

@@ -13,6 +13,11 @@ package a2a_ref_pkg;
   // Cycles from a chunk's last gather beat until it must be in its peer's send queue
   localparam int QUEUE_MARGIN = 64;
 
+  // Chunks that the packer can hold picked and unsent (the selected one and four headers), and
+  // beats that the slice's transmit port and the spine's lane register hold behind the pin
+  localparam int PICKS_AHEAD = 5;
+  localparam int TX_PIPE_BEATS = 4;
+
   // Peer fields of one operation
   typedef struct {
     addr_t send_base;
@@ -95,9 +100,15 @@ package a2a_ref_pkg;
     int tx_next [NUM_PEERS];
     bit gather_seen [longint];
     longint gathered_at [longint];
-    longint last_start [NUM_PEERS];
     int pick_margin;
     bit trace_gathers = 0;
+
+    // Transmit round robin: last pick of each lane, pin cycles of its latest beats, and for
+    // its latest chunk starts the earliest cycle of the pick PICKS_AHEAD - 1 chunks later
+    int     tx_last_pick [NUM_SLICES];
+    longint tx_op_cycle;
+    longint tx_beat_times [NUM_SLICES][$];
+    longint tx_pick_floors [NUM_SLICES][$];
 
     // Transmit lane assembly
     bit tx_busy [NUM_SLICES];
@@ -173,10 +184,13 @@ package a2a_ref_pkg;
         rx_accepted[p] = 0;
         credits_out[p] = 0;
         chunks[p] = 0;
-        last_start[p] = -1;
       end
+      tx_op_cycle = 0;
       for (int s = 0; s < NUM_SLICES; s++) begin
         tx_busy[s] = 0;
+        tx_last_pick[s] = PEERS_PER_SLICE - 1;
+        tx_beat_times[s].delete();
+        tx_pick_floors[s].delete();
         drops[s] = 0;
         cr_overflows[s] = 0;
         cr_overflow[s] = 0;
@@ -212,7 +226,7 @@ package a2a_ref_pkg;
     endfunction
 
     // Operation start
-    function void start(bit number);
+    function void start(bit number, longint now);
       for (int p = 0; p < NUM_PEERS; p++) begin
         for (int field = 0; field < 4; field++) begin
           if (!table_known[active_table][4*p + field]
@@ -234,10 +248,12 @@ package a2a_ref_pkg;
         rx_bits[p] = '0;
         rx_accepted[p] = 0;
         credits_out[p] = 0;
-        last_start[p] = -1;
       end
+      tx_op_cycle = now;
       for (int s = 0; s < NUM_SLICES; s++) begin
         tx_busy[s] = 0;
+        tx_beat_times[s].delete();
+        tx_pick_floors[s].delete();
       end
       gather_seen.delete();
       gathered_at.delete();
@@ -318,24 +334,46 @@ package a2a_ref_pkg;
       end
     endfunction
 
-    // Round-robin pick on a transmit lane: a peer whose next chunk was gathered and queued
-    // before another peer's chunk started must start before that peer starts again
-    function void pick_check(int lane, int p, longint now);
-      for (int q = PEERS_PER_SLICE * lane; q < PEERS_PER_SLICE * (lane + 1); q++) begin
+    // Round-robin pick on a transmit lane. The packer picks the first peer after its last pick, in
+    // cyclic order, that has a queued chunk, and chunks start on the lane in the order of their picks.
+    // A pick can come long before its start, after a stall for example, and is known only to follow
+    // the packer's send of the last beat of the chunk PICKS_AHEAD places earlier, which in turn
+    // follows the pin's handshake of the beat TX_PIPE_BEATS before that one. A peer passed over must
+    // not have had a chunk queued by then.
+    function void pick_check(int lane, int p);
+      longint floor;
+      int local_peer;
+      floor = tx_op_cycle;
+      if (tx_pick_floors[lane].size() == PICKS_AHEAD - 1 && tx_pick_floors[lane][0] > floor) begin
+        floor = tx_pick_floors[lane][0];
+      end
+      local_peer = p % PEERS_PER_SLICE;
+      for (int step = 1; step < PEERS_PER_SLICE; step++) begin
+        int q;
         longint key;
+        q = PEERS_PER_SLICE * lane + (tx_last_pick[lane] + step) % PEERS_PER_SLICE;
+        if (q == p) begin
+          break;
+        end
         key = longint'(q) * 2**CHUNK_W + tx_next[q];
-        if (q != p && tx_next[q] < chunks[q] && gathered_at.exists(key) && last_start[q] < last_start[p]
-            && last_start[p] > gathered_at[key] + pick_margin) begin
-          error($sformatf("transmit lane %0d started peer %0d twice while peer %0d chunk %0d waited since cycle %0d",
-                          lane, p, q, tx_next[q], gathered_at[key]));
+        if (tx_next[q] < chunks[q] && gathered_at.exists(key) && gathered_at[key] + pick_margin < floor) begin
+          error($sformatf("transmit lane %0d picked peer %0d after peer %0d while peer %0d chunk %0d waited since cycle %0d, before cycle %0d",
+                          lane, p, PEERS_PER_SLICE * lane + tx_last_pick[lane], q, tx_next[q], gathered_at[key],
+                          floor));
+          break;
         end
       end
-      last_start[p] = now;
-    endfunction
+      tx_last_pick[lane] = local_peer;
 
-    // Record a start whose pick is known only to lie at or after the given cycle
-    function void pick_unjudged(int p, longint since);
-      last_start[p] = since;
+      // Keep the floor for the chunk PICKS_AHEAD - 1 starts later
+      if (tx_beat_times[lane].size() > TX_PIPE_BEATS) begin
+        tx_pick_floors[lane].push_back(tx_beat_times[lane][0]);
+      end else begin
+        tx_pick_floors[lane].push_back(tx_op_cycle);
+      end
+      if (tx_pick_floors[lane].size() > PICKS_AHEAD - 1) begin
+        void'(tx_pick_floors[lane].pop_front());
+      end
     endfunction
 
     // Gather data beat at host_gd; returns 1 for data the engine must drop
@@ -350,7 +388,7 @@ package a2a_ref_pkg;
     // Transmit beat at net_tx; returns 1 at the end of a good chunk. The chunks of one peer
     // must leave in chunk order, because its gathers are issued in that order, data returns in
     // request order per lane and the peer's send queue keeps arrival order. Peers interleave freely.
-    function bit tx_beat(int lane, bit [NET_USER_W-1:0] user, beat_t data, bit last);
+    function bit tx_beat(int lane, bit [NET_USER_W-1:0] user, beat_t data, bit last, longint now);
       int p;
       int k;
       int beat;
@@ -385,6 +423,7 @@ package a2a_ref_pkg;
         if (!gather_seen.exists(longint'(p) * 2**CHUNK_W + k)) begin
           error($sformatf("transmit peer %0d chunk %0d before its gather", p, k));
         end
+        pick_check(lane, p);
         tx_busy[lane] = 1;
         tx_peer[lane] = p;
         tx_chunk[lane] = k;
@@ -405,6 +444,10 @@ package a2a_ref_pkg;
         error($sformatf("transmit peer %0d chunk %0d beat %0d of %0d with TLAST %0d", p, k, beat, beats, last));
       end
       tx_beat_index[lane]++;
+      tx_beat_times[lane].push_back(now);
+      if (tx_beat_times[lane].size() > TX_PIPE_BEATS + 1) begin
+        void'(tx_beat_times[lane].pop_front());
+      end
       if (last || tx_beat_index[lane] == beats) begin
         tx_busy[lane] = 0;
         tx_next[p] = k + 1;

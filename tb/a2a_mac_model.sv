@@ -95,11 +95,6 @@ module a2a_mac_model (
   longint tx_stamps [NUM_SLICES][$];
   longint rx_stamps [NUM_SLICES][$];
 
-  // Chunk starts after a transmit stall whose pick the stall hid: the chunk being read, the one picked next
-  // and the four whose headers wait, with one more for the pick in flight
-  localparam int STALL_SHADOW = 7;
-  int     stall_shadow [NUM_SLICES];
-
   initial begin
     net_tx_tready = '0;
     net_rx_tdata = '0;
@@ -117,7 +112,6 @@ module a2a_mac_model (
       lane_shown[s] = 0;
       lane_forced[s] = 0;
       slice_lane[s] = -1;
-      stall_shadow[s] = 0;
     end
     for (int p = 0; p < NUM_PEERS; p++) begin
       remote_started[p] = 0;
@@ -390,28 +384,15 @@ module a2a_mac_model (
 
     // Transmit lanes
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (cycle == settings.tx_stall_from) begin
-        stall_shadow[s] = STALL_SHADOW;
-      end
       if (net_tx_tvalid[s] === 1'b1 && net_tx_tready[s] === 1'b1 && core_rst_n === 1'b1) begin
         bit [NET_USER_W-1:0] user;
         user = net_tx_tuser[35*s +: 35];
         tx_stamps[s].push_back(cycle);
-        if (!model.tx_busy[s] && model.started) begin
-
-          // Judge the round robin only on chunks picked after a stall, since a start then follows its pick closely
-          if (stall_shadow[s] > 0) begin
-            model.pick_unjudged(user[NU_PEER_LSB +: PEER_W], settings.tx_stall_from);
-            stall_shadow[s]--;
-          end else begin
-            model.pick_check(s, user[NU_PEER_LSB +: PEER_W], cycle);
-          end
-          if (trace) begin
-            $display("[trace] cycle %0d: transmit lane %0d peer %0d chunk %0d", cycle, s, user[NU_PEER_LSB +: PEER_W],
-                     user[NU_CHUNK_LSB +: CHUNK_W]);
-          end
+        if (trace && !model.tx_busy[s] && model.started) begin
+          $display("[trace] cycle %0d: transmit lane %0d peer %0d chunk %0d", cycle, s, user[NU_PEER_LSB +: PEER_W],
+                   user[NU_CHUNK_LSB +: CHUNK_W]);
         end
-        if (model.tx_beat(s, user, net_tx_tdata[128*s +: 128], net_tx_tlast[s] === 1'b1)) begin
+        if (model.tx_beat(s, user, net_tx_tdata[128*s +: 128], net_tx_tlast[s] === 1'b1, cycle)) begin
           tx_chunks++;
           remote_receive(user[NU_PEER_LSB +: PEER_W], user[NU_CHUNK_LSB +: CHUNK_W], user[NU_OP_BIT]);
         end

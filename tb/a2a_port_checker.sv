@@ -87,6 +87,18 @@ module a2a_port_checker (
   int         rx_last_lane [4];
   bit [3:0]   rx_waited [4];
 
+  // Slice ready inside a chunk. A lane that takes beats at three edges in a row has handed the
+  // first of them to its slice, so the slice's ready must be 1 at the third, unless another lane
+  // carries a chunk for the same slice. Such a lane keeps the slice shared until both chunks end.
+  localparam int READY_RUN = 3;
+  localparam int SHARED_QUIET = 8;
+  int         ready_run;
+  int         rx_run [4];
+  int         rx_run_slice [4][READY_RUN];
+  bit [3:0]   rx_shared;
+  int         rx_quiet [4];
+  int         exempt_edges;
+
   // Ready and valid outputs between edges
   bit [22:0]  outputs_low_phase;
   bit         low_phase_seen;
@@ -140,7 +152,11 @@ module a2a_port_checker (
       rx_beats[s] = 0;
       rx_last_lane[s] = -1;
       rx_waited[s] = '0;
+      rx_run[s] = 0;
+      rx_quiet[s] = 0;
     end
+    rx_shared = '0;
+    exempt_edges = 0;
   end
 
   always @(negedge core_rst_n) begin
@@ -308,6 +324,41 @@ module a2a_port_checker (
           rx_open[s][lane] = 0;
           rx_beats[lane] = 0;
         end
+      end
+    end
+
+    // Count edges since the last reset or BIST edge, and the edges each slice has had one lane alone
+    exempt_edges = exempt_now ? 0 : exempt_edges + 1;
+    for (int s = 0; s < 4; s++) begin
+      bit [3:0] lanes;
+      lanes = rx_open[s] | rx_offered(s);
+      if (lanes != 0 && (lanes & (lanes - 4'd1)) != 0) begin
+        rx_shared[s] = 1;
+      end else if (rx_open[s] == 0) begin
+        rx_shared[s] = 0;
+      end
+      rx_quiet[s] = (rx_shared[s] || exempt_now) ? 0 : rx_quiet[s] + 1;
+    end
+
+    // Check the slice's ready after beats taken back to back
+    ready_run = (corrupt == "slice_ready") ? 1 : READY_RUN;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rx_hs[lane] && !exempt_now) begin
+        for (int back = READY_RUN - 1; back > 0; back--) begin
+          rx_run_slice[lane][back] = rx_run_slice[lane][back - 1];
+        end
+        rx_run_slice[lane][0] = net_rx_tuser[35*lane + 4 +: 2];
+        rx_run[lane]++;
+        if (rx_run[lane] >= ready_run && exempt_edges > READY_RUN) begin
+          int s;
+          s = rx_run_slice[lane][ready_run - 1];
+          if (rx_quiet[s] >= SHARED_QUIET && net_rx_slice_ready[s] !== 1'b1) begin
+            bench_error($sformatf("net_rx_slice_ready[%0d] was 0 after lane %0d took %0d beats in a row for slice %0d with no other lane on it",
+                                  s, lane, ready_run, s));
+          end
+        end
+      end else begin
+        rx_run[lane] = 0;
       end
     end
   end

@@ -426,7 +426,7 @@ module a2a_tb;
       early_starts += early;
       late_starts += NUM_PEERS - early;
     end
-    model.start(number);
+    model.start(number, cycle);
     write_ctrl(CTRL_START | (number ? CTRL_OP : 0), 0);
     $display("[tb] cycle %0d: operation %0d started (%0d chunks per slice out), %0d remote peers started before",
              cycle, number, total_chunks() / NUM_SLICES, early);

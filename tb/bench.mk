@@ -90,7 +90,8 @@ bench-sim: bench-filelist
 # message: case, run and the pattern of the message
 BENCH_NEGATIVE := gather:workload:transmit.peer.*data lane_rule:workload:MAC.started.a.chunk \
                   receive:workload:host.write.address.*data lane_hold:rx_errors:took.beat.*before.the.TLAST \
-                  lane_order:rx_errors:ended.a.chunk.for.slice pick:backpressure:started.peer.*twice \
+                  lane_order:rx_errors:ended.a.chunk.for.slice pick:backpressure:picked.peer.*while.peer.*waited \
+                  slice_ready:workload:net_rx_slice_ready.*was.0.after.lane \
                   bank_overflow:credits:ERR_2.reads bist_done:bist:after.the.core.reset.that.ends.BIST \
                   bist_clear:bist:traffic.offered:.BIST_FAIL0.77bbddee,.expected.ffffffff \
                   rate:workload:above.the.limit.of.1333 bank_reset:core_reset:ERR_0.reads.00020000,.expected.00030010
