@@ -11,6 +11,7 @@ THREADS ?= 4
 
 # Router commands that the layout scripts reach through named steps
 PNR_HOOKS ?= tools/pnr_hooks.tcl
+ECO_HOOKS ?= tools/eco_hooks.tcl
 
 # Synthesis
 SYNTH_SCRIPT ?= tools/synth.tcl
