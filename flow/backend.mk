@@ -24,7 +24,8 @@ BACKEND_CTS_SCRIPT_a2a_slice = flow/common/cts.tcl flow/common/macro_clock.tcl
 BACKEND_CTS_SCRIPT_a2a_top = flow/a2a_top/cts.tcl flow/common/macro_clock.tcl
 BACKEND_INPUTS_3_cts = $(PNR_DIR)/$(1)/2_place.sha256 $(BACKEND_COMMON_$(1)) $(BACKEND_CTS_SCRIPT_$(1))
 BACKEND_INPUTS_4_route = $(PNR_DIR)/$(1)/3_cts.sha256 $(BACKEND_COMMON_$(1)) flow/common/route.tcl
-BACKEND_INPUTS_4_eco = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) flow/common/eco.tcl flow/$(1)/eco_settings.tcl
+BACKEND_INPUTS_4_eco = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) flow/common/eco.tcl flow/$(1)/eco_settings.tcl \
+  $(ECO_HOOKS)
 # Only the top's final layout reads the slice's GDS, which it merges
 BACKEND_INPUTS_5_final = $(PNR_DIR)/$(1)/$(ROUTED_STAGE_$(1)).sha256 $(BACKEND_COMMON_$(1)) \
   flow/common/finish.tcl flow/common/gds_merge.py $(if $(filter a2a_top,$(1)),$(SLICE_GDS))
@@ -94,12 +95,12 @@ $(PNR_DIR)/%/4_route.odb: $(PNR_DIR)/%/4_route.sha256
 # Engineering change on the routed top
 $(PNR_DIR)/a2a_top/4_eco.odb: $(PNR_DIR)/a2a_top/4_eco.sha256
 	@echo "pnr: a2a_top engineering change, log in $(PNR_DIR)/a2a_top/4_eco.log"
-	@$(call backend_environment,a2a_top) CORNERS="$(BACKEND_CORNERS)" CONSTRAINT_DIR=$(CURDIR)/constraints/a2a_top \
+	@$(call backend_environment,a2a_top) CORNERS="$(BACKEND_CORNERS)" CONSTRAINT_DIR=$(CURDIR)/constraints/a2a_top ECO_HOOKS=$(CURDIR)/$(ECO_HOOKS) \
 	  ECO_MODE=func ECO_FROM=4_route.odb ECO_TO=4_eco_func.odb \
 	  $(PNR) -exit flow/common/eco.tcl > $(PNR_DIR)/a2a_top/4_eco_func.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_top/4_eco_func.log; exit 1; }
 	@grep -E '^eco:' $(PNR_DIR)/a2a_top/4_eco_func.log
-	@$(call backend_environment,a2a_top) CORNERS="$(BACKEND_CORNERS)" CONSTRAINT_DIR=$(CURDIR)/constraints/a2a_top \
+	@$(call backend_environment,a2a_top) CORNERS="$(BACKEND_CORNERS)" CONSTRAINT_DIR=$(CURDIR)/constraints/a2a_top ECO_HOOKS=$(CURDIR)/$(ECO_HOOKS) \
 	  ECO_MODE=shift ECO_FROM=4_eco_func.odb ECO_TO=4_eco.odb \
 	  $(PNR) -exit flow/common/eco.tcl > $(PNR_DIR)/a2a_top/4_eco.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/a2a_top/4_eco.log; exit 1; }

@@ -63,14 +63,20 @@ if {[llength $ports] > 0} {
 }
 
 # Repair one sign-off mode on extracted wires
-# The flow's own constraints false-path hold across the clock crossing and time every mode at
-# once; sign-off times scan shift with both clocks in phase, so the crossing's core-side D pins
-# get their hold repair here. Each mode runs in a session of its own, since constraints read
-# one after another add up.
+# The flow's own constraints time every mode at once at the functional period; sign-off times
+# scan shift at 100 MHz with both clocks in phase, so the chains get their hold repair here.
+# Each mode runs in a session of its own, since constraints read one after another add up.
+# Shift repairs hold alone: a shift pass that also mended slew against shift's port constraints
+# laid 17 repeaters on a functional input and left it 228 ps late.
+source $::env(ECO_HOOKS)
 set mode $::env(ECO_MODE)
 read_sdc $::env(CONSTRAINT_DIR)/$mode.sdc
 puts "eco: repair in mode $mode"
-layout_repair_routed $setup_margin $hold_margin $extract_options $route_options
+if {$mode eq "shift"} {
+  layout_repair_routed_hold $hold_margin $extract_options $route_options
+} else {
+  layout_repair_routed $setup_margin $hold_margin $extract_options $route_options
+}
 report_corner_slack "eco: $mode"
 
 # Check the wires afresh
