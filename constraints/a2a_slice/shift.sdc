@@ -24,7 +24,10 @@ foreach pin [get_fanout -from [get_ports test_se] -endpoints_only -flat] {
     }
   }
 }
-set_false_path -to $scan_flop_data
+# The synthesized netlist has no scan flops yet, and then needs no exception
+if {[llength $scan_flop_data] > 0} {
+  set_false_path -to $scan_flop_data
+}
 
 # Hold the scan enable high, so every chain shifts
 set_case_analysis 1 [get_ports test_se]
