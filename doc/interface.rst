@@ -386,9 +386,11 @@ free) or when another lane shows a chunk for slice s. A fall inside a chunk does
 not ask you to pause or end that chunk. Keep presenting its beats, and the
 engine takes them as TREADY allows. While the lane that carries a chunk for
 slice s takes a beat at every edge and no other lane carries a chunk for slice
-s, the ready stays 1. Once the lane has taken beats at three edges in a row,
-``net_rx_slice_ready[s]`` is 1 at the third of them, so the next chunk for
-slice s can start right after the TLAST of a chunk that streams. A reset and
+s, the ready stays 1. Once the lane has taken three beats of one chunk at three
+edges in a row, ``net_rx_slice_ready[s]`` is 1 at the third of them, so the next
+chunk for slice s can start right after the TLAST of a chunk that streams. Chunks
+of one or two beats carry no such promise, since each chunk's first beats wait
+for its window check. A reset and
 BIST hold every ready low.
 
 Credit messages leave on ``net_crout`` when a window base moves, and at every

@@ -87,9 +87,11 @@ module a2a_port_checker (
   int         rx_last_lane [4];
   bit [3:0]   rx_waited [4];
 
-  // Slice ready inside a chunk. A lane that takes beats at three edges in a row has handed the
-  // first of them to its slice, so the slice's ready must be 1 at the third, unless another lane
-  // carries a chunk for the same slice. Such a lane keeps the slice shared until both chunks end.
+  // Slice ready inside a chunk. A lane that takes three beats of one chunk at three edges in a row
+  // has handed the first of them to its slice, so the slice's ready must be 1 at the third, unless
+  // another lane carries a chunk for the same slice. Such a lane keeps the slice shared until both
+  // chunks end. A run starts again at each chunk, since every chunk's first beats wait for its
+  // window check.
   localparam int READY_RUN = 3;
   localparam int SHARED_QUIET = 8;
   int         ready_run;
@@ -353,9 +355,12 @@ module a2a_port_checker (
           int s;
           s = rx_run_slice[lane][ready_run - 1];
           if (rx_quiet[s] >= SHARED_QUIET && net_rx_slice_ready[s] !== 1'b1) begin
-            bench_error($sformatf("net_rx_slice_ready[%0d] was 0 after lane %0d took %0d beats in a row for slice %0d with no other lane on it",
+            bench_error($sformatf("net_rx_slice_ready[%0d] was 0 after lane %0d took %0d beats of one chunk in a row for slice %0d with no other lane on it",
                                   s, lane, ready_run, s));
           end
+        end
+        if (net_rx_tlast[lane] === 1'b1) begin
+          rx_run[lane] = 0;
         end
       end else begin
         rx_run[lane] = 0;
