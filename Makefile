@@ -65,10 +65,11 @@ FEEDS_LIST = $(PNR_DIR)/a2a_top/supply_feeds.txt
 FEEDS_TOML = signoff/a2a_top.feeds.toml
 
 .PHONY: signoff-feeds signoff-feeds-check
-signoff-feeds: $(PNR_DIR)/a2a_top/1_floorplan.odb
+# Both read the feed list of the top's last floorplan and never rebuild it
+signoff-feeds:
 	@python3 scripts/supply_feeds.py $(FEEDS_LIST) $(FEEDS_TOML)
 
-signoff-feeds-check: $(PNR_DIR)/a2a_top/1_floorplan.odb
+signoff-feeds-check:
 	@mkdir -p build/feeds
 	@python3 scripts/supply_feeds.py $(FEEDS_LIST) build/feeds/a2a_top.feeds.toml
 	@if cmp -s build/feeds/a2a_top.feeds.toml $(FEEDS_TOML); then \
@@ -84,7 +85,8 @@ signoff-feeds-check: $(PNR_DIR)/a2a_top/1_floorplan.odb
 SIGNOFF_THREADS ?= 4
 SIGNOFF_THREADS_a2a_slice ?= 4
 SIGNOFF_THREADS_a2a_top ?= 8
-SIGNOFF_CHECKS := checks scan-shift reset-x bist-cycles integration-tables-check handoff
+SIGNOFF_CHECKS := unit checks scan-shift reset-x bist-cycles integration-tables-check handoff \
+  checks-negative scan-shift-negative reset-x-negative bist-cycles-negative
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 
 # Run make targets in turn into a log, and list the failed ones in a file: $(call signoff_steps,NAME,TARGETS)
@@ -108,7 +110,7 @@ signoff:
 	$(call signoff_steps,top_signoff,signoff-full-a2a_top); \
 	wait; \
 	for log in slice_layout top_layout slice_signoff feeds top_signoff checks; do \
-	  grep -hE '^(signoff: step|SIGNOFF|checks: [0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration)' $(SIGNOFF_LOGS)/$$log.log; \
+	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke)' $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	failed=$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
 	echo "signoff: took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
