@@ -4,241 +4,181 @@ Design review
 
 The plan was reviewed before design work began, and its second version was
 reviewed again. In both reviews the reviewers had only the requirements and the
-plan. They worked concrete cases through it and reported only faults that they
-could show with a failing case. Every finding below was taken into the design,
-and the specification describes the design with its fixes. A finding stays open
-until the test or run that covers it passes. Bench runs are named as in the
-specification, section Verification.
+plan, worked concrete cases through it, and reported only faults that they
+could show with a failing case. Every finding was taken into the design, and
+the specification describes the design with its fixes.
+
+A finding is closed when every test or run that covers it passes on the frozen
+RTL, or for a layout finding on the current layout. Bench runs are named as in
+the Specification, section Verification, and layout runs as in the Runs
+record. The bench runs pass in the sign-off of both levels, and the release
+figures are in the README, section Targets and results.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 32 20
+   :widths: 4 28 8 24 22 14
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
+     - State
    * - 1
-     - Operations are not bound to each other. Engine A swaps tables, reloads
-       64 credits and sends chunks 0 to 14 of its second operation before
-       engine B has swapped. B drops them as below its window base of 64,
-       their credits never return and the operation hangs. If the window were
-       reset instead, early or late chunks would be scattered with the other
-       operation's receive base.
+     - Operations are not bound to each other. Chunks of an engine's next
+       operation reach a peer that has not swapped yet, are dropped, and the
+       operation hangs.
      - High
-     - A one-bit operation number in chunk headers, gather tags and credit
-       messages. The receiver grants each operation's credits at its start,
-       and senders start with none. A start waits until the previous
-       operation's sends have left and its receives are complete. Early credits
-       for the next operation are banked, and other mismatches are dropped and
-       counted.
-     - Protocol model check, with two operations back to back and two peers.
-       ``operations`` run.
+     - One-bit operation number in headers, tags and credit messages. Credits
+       are granted at each start, a start waits for the previous operation,
+       and early credits are banked.
+     - Protocol model check. ``operations`` run.
+     - Closed
    * - 2
-     - Ready outputs come from synchronously reset registers. When
-       ``core_rst_n`` falls 0.30 ns after an edge, TREADY still shows 1 at the
-       next edge, and a beat is taken by logic in reset. ``net_crin`` has no
-       ready, so credits that arrive during a reset are lost.
+     - A ready output from a synchronously reset register shows 1 after
+       ``core_rst_n`` falls, so logic in reset takes a beat. Credits that
+       arrive in a reset are lost.
      - High
-     - ``net_crin_ready`` was added and is held low in reset. The first fix
-       ANDed every ready output with the reset synchronizer output. It was
-       replaced by the registered port reset of case 4 of the second review.
-     - ``core_reset`` and ``apb_reset`` runs, with the bench assertion that no
-       core port makes a handshake from the fourth ``core_clk`` edge after
-       ``core_rst_n`` falls until the domain leaves reset, and that no APB
-       access completes while ``apb_rst_n`` is low.
+     - ``net_crin_ready`` added. Every ready and valid is cleared by the
+       registered port reset (second review, case 4).
+     - ``core_reset`` and ``apb_reset`` runs, with the bench's handshake
+       assertion.
+     - Closed
    * - 3
-     - A core reset alone leaves stale traffic outside. Gather data tagged
-       {0,0} to {0,7} for requests made before the reset returns after the
-       restart and is taken as new data. 64 credits for chunks sent before
-       the reset take a reloaded counter to 128, which wraps to 0.
+     - After a core reset alone, stale gather data is taken as new, and stale
+       credits wrap a reloaded counter to 0.
      - High
-     - A core reset aborts the operation on every peer. Stale data, chunks and
-       credits carry the old operation number and are dropped and counted.
-       Credit counters saturate at ``CHUNKS_PER_PEER`` and flag an error. The
-       MAC discards a chunk cut off by a reset, as the Interface requires.
-       Case 5 of the second review completes the fix.
+     - A core reset aborts the operation. Stale traffic carries the old
+       number and is dropped and counted. Counters saturate and flag.
      - ``core_reset`` run
+     - Closed
    * - 4
-     - A CSR write that ends with PSLVERR still takes effect. The bridge raises
-       a write of ``CTRL.START`` at 0 ns, the core is in reset from 0.5 to
-       5.5 ns and APB ends the access with PSLVERR at 10 ns. The request level
-       still passes the core's synchronizer at 9.3 ns, and the engine starts.
+     - A write of ``CTRL.START`` that ends with PSLVERR, because the core was
+       briefly in reset, still starts the engine.
      - Medium
-     - After its reset the core side accepts a request only once it has seen
-       the handshake idle. The APB side sees every core reset pulse through its
-       own synchronizer. A write that ends with PSLVERR has no effect.
-     - ``core_reset`` run, with a short core reset during an APB write of
-       ``CTRL.START`` and a read-back
+     - After its reset the core side takes a request only once it has seen
+       the handshake idle. A refused write has no effect.
+     - ``core_reset`` run, with a short core reset during the write
+     - Closed
    * - 5
-     - BIST runs beside live logic. During BIST a chunk is accepted and
-       scattered to an address read from a table under March C-, so BIST
-       patterns are written to host memory. The kit's SRAM model ORs the write
-       data into the old word, so March C- fails on all 34 SRAMs and the
-       second chunk written into a buffer is corrupted in the workload.
+     - BIST runs beside live logic and writes its patterns to host memory.
+       The kit's SRAM model fails March C- on all 34 SRAMs.
      - High
-     - A synchronized ``test_mbist_mode`` holds every port's ready and valid
-       low and stops the walker and credit returns. ``CTRL.BIST_START`` ends
-       with PSLVERR unless the engine is idle. A core reset and a table reload
-       follow BIST. The project's SRAM model writes plainly and is the macro's
-       model for simulation and sign-off.
-     - ``bist`` run, for all 34 SRAMs with status over APB and with live
-       traffic offered. ``tests/bist_fault``, in which BIST must flag exactly
-       the SRAM with a stuck bit.
+     - ``test_mbist_mode`` holds every port and the walker. BIST starts only
+       while idle. The project's SRAM model writes plainly.
+     - ``bist`` run, which sticks bits in chosen SRAMs and expects exactly
+       those flagged
+     - Closed
    * - 6
-     - The receive rate depends on the MAC. A MAC that presents chunks in
-       order of arrival, with each lane loaded to 0.75 and owners uniform,
-       makes a four-by-four first-in-first-out switch that saturates at 0.655
-       of the lane rate, 356 Gb/s against 408.
+     - A MAC that presents chunks in order of arrival saturates the receive
+       side at 0.655 of the lane rate.
      - High
-     - ``net_rx_slice_ready[3:0]`` and the rule that a chunk for slice s starts
-       on one lane at a time, only while its bit is set, are an obligation on
-       the MAC, written in the Interface.
-     - ``workload`` run, whose MAC model keeps and asserts the rule, and its
-       figure ``cycles_per_kbeat``. ``rx_errors`` run for two lanes with
-       chunks for one slice.
+     - ``net_rx_slice_ready`` and the slice-ready rule, an obligation on the
+       MAC in the Interface.
+     - ``workload`` run, whose MAC model keeps the rule, and the port
+       checker's test of the ready's promise. ``rx_errors`` run.
+     - Closed
    * - 7
-     - Buffer grants ignore credits. A peer without credit gets a sixteenth of
-       the grants and after eight visits holds every transmit buffer, so the
-       slice stops sending to all peers. A peer with a 30 us round trip cuts
-       the slice to 68% of its target rate.
+     - Buffer grants ignore credits, so a peer without credit ends up holding
+       every transmit buffer.
      - Medium
-     - The slice sends with its grants a mask of the peers with an unreserved
-       credit. The walker gathers only for those, and the credit is spent at
-       gather issue. Case 3 of the second review completes the fix.
-     - ``credits`` run, with one peer that returns no credits while the
-       others run at full rate
+     - A credit mask with the grants. The credit is spent at gather issue.
+     - ``credits`` run
+     - Closed
    * - 8
-     - A fixed split of 32 transmit and 32 receive buffers limits the host
-       read latency to about 575 ns, while receive uses about 4 of its 32
-       buffers. A read latency of 1 us gives 60% of the target rate.
+     - A 32 and 32 buffer split limits the host read latency to about 575 ns.
      - Medium
-     - 48 transmit and 16 receive buffers. The Interface states full rate up
-       to 800 cycles (750 ns) of gather read latency.
-     - ``workload`` run, with the DMA model at 800 cycles
+     - 48 transmit and 16 receive buffers, full rate up to 800 cycles of
+       gather read latency.
+     - ``workload`` run at 800 cycles
+     - Closed
    * - 9
-     - The two 64-bit halves of a beat are arbitrated separately and never
-       rejoined. Transmit read and gather write collide on banks 3 and 4 at
-       beat 0, the halves of one beat return a cycle apart, and a wrong beat
-       reaches ``net_tx``. Waiting for both halves of every beat gives only
-       0.775 beats a cycle, too close to the 0.75 needed.
+     - The two halves of a beat are arbitrated apart and never rejoined, so a
+       wrong beat reaches ``net_tx``.
      - Medium
-     - The halves run decoupled with a beat index, a four-entry rejoin buffer
-       per half and a lead of at most three beats. Reads are issued only
-       against free output space. In the RTL the halves are split by bank
-       parity, the even half carrying the word that lies on an even bank, so
-       every bank serves one half of each stream.
-     - ``tests/unit/stage_xbar``, with forced conflicts and lane
-       backpressure. ``workload`` run.
+     - Decoupled halves split by bank parity, with a beat index and a
+       four-entry rejoin buffer each.
+     - ``tests/unit/stage_xbar``. ``workload`` and ``backpressure`` runs.
+     - Open. The unit test has no recorded run on the frozen RTL, and the
+       two bench runs pass.
    * - 10
-     - The eight banks do not fit in the far half of the slice. A row of four
-       banks is 66.9 um of SRAM against a 57 um half, and with channels and
-       escape routes the block is about 90 x 130 um.
+     - Eight banks do not fit in the far half of the slice.
      - Medium
-     - A bank block of about 90 x 130 um against the far edge, centred, with
-       its escape gap facing the requester cluster and 10 um pin channels.
-       Other units fill the bands above and below. The grant loop's 130 um of
-       wire is budgeted at about 90 ps.
-     - Slice placement run, with its layout picture and the placed timing of
-       the grant loop
+     - A bank block of about 90 x 130 um against the far edge, with the
+       grant loop budgeted at about 90 ps.
+     - Runs "32 chunks a peer" and "slice to GDS"
+     - Closed
    * - 11
-     - Matching the clock at the slice pins leaves the slice's own tree (about
-       250 ps at SS) as skew on every path between slice and spine. Spine
-       interface flops at 270 ps against slice port registers at 480 ps give
-       210 ps of skew against the limit of 100 ps, and about 1,600 hold
-       misses of 60 ps at FF.
+     - Matching the clock at the slice pins leaves the slice's own tree as
+       skew between slice and spine (210 ps).
      - High
-     - The 600 ps are split into at most 250 ps to each slice clock pin and a
-       slice window of about 230 to 270 ps, written into the slice abstract.
-       Every spine leaf is padded to the slice pin arrival plus the slice
-       latency. Skew and hold are checked flat at SS and FF.
-     - Slice clock tree run and top clock tree run. The project's insertion
-       and skew script on flat timing.
+     - At most 250 ps to each slice pin, and the spine's registers balanced
+       to the slice pin arrival plus the slice latency.
+     - Top clock tree step. The project's clock check and flat timing.
+     - Open until the clock check passes on the routed current layout. The
+       layout of run "engineering change" missed the slice pin limit.
    * - 12
-     - The table SRAMs in the middle of the spine sit where about 1,420
-       north-south nets cross, and those nets would need about 90% of the
-       vertical tracks left there.
+     - The table SRAMs in the middle of the spine block the lane crossings.
      - Medium
-     - Tables, CSRs and BIST controller sit in the spine's north quarter and
-       the receive steering in its south quarter. The mid-line keeps the lane
-       crossings and the clock centre. The walker was to sit in the north
-       quarter too, but it is left free in the spine, because it serves the
-       control pins of all four slices and its paths to the south slices
-       failed timing at placement when it was held there.
-     - Top placement run and top global route run, with the congestion map
-       (run "margins for the lanes" of the Runs record)
+     - Tables, CSRs and BIST in the spine's north region, receive steering in
+       its south region. The walker is left free.
+     - Runs "margins for the lanes" and "wider spine"
+     - Closed
 
 Second review
 =============
 
-All five cases were taken into the design.
+The second review gave no severity, so its cases carry none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 44 32 20
+   :widths: 4 34 28 20 14
 
    * - No.
-     - Case
-     - Decision
-     - Covered by
+     - Failing case
+     - Fix
+     - Test or run
+     - State
    * - 1
-     - A one-bit operation number cannot tell a late credit of operation N
-       from an early credit of N+2. If an engine starts N+1 while credits of
-       N are still in flight, they are banked and applied at the start of N+2.
-       The engine then sends chunks of N+2 that its receiver has not granted,
-       and if the receiver has not started N+2 it drops them. Their credits
-       never return, and the operation hangs.
-     - An operation starts only when every peer's send credit count is back at
-       ``CHUNKS_PER_PEER``, all sends have left and all receives are complete.
-       ``STATUS.ACTIVE`` stays 1 until then, and ``CTRL.START`` ends with
-       PSLVERR while it is 1.
-     - ``operations`` run, with late credits of the previous operation.
-       Protocol model check.
+     - A one-bit number cannot tell a late credit of operation N from an
+       early one of N+2, so an engine that starts early sends chunks its
+       receiver never granted.
+     - A start waits until every credit count is back at
+       ``CHUNKS_PER_PEER`` and all sends and receives are done.
+     - ``operations`` run. Protocol model check.
+     - Closed
    * - 2
-     - A table swap was left to software. A swap during an operation gives
-       gathers before and after it different send bases, and the chunks of
-       the running operation are scattered with the new receive bases. The
-       data lands at wrong host addresses and no error is raised.
-     - ``CTRL.SWAP`` is accepted only while no operation is active, and ends
-       with PSLVERR otherwise.
-     - ``apb_regs`` run, swap while active
+     - A table swap during an operation scatters chunks to wrong host
+       addresses with no error.
+     - ``CTRL.SWAP`` is refused while an operation is active.
+     - ``apb_regs`` run
+     - Closed
    * - 3
-     - The credit mask reaches the walker through register stages. After a
-       gather for a peer with one credit left, the peer's bit stays set for a
-       few cycles, and the walker gathers for it again. The second chunk then
-       holds a buffer without a credit, which brings back finding 7.
-     - The walker takes a set mask bit as permission for one gather, and then
-       ignores that peer's bit until the slice's debit acknowledge. Mask and
-       acknowledge pass through the same register stages.
-     - ``credits`` run, with a peer that has one credit left and chunk 0
-       delayed. Protocol model check.
+     - A stale mask bit lets the walker gather twice on one credit.
+     - One gather per set bit, then wait for the debit acknowledge, which
+       travels with the mask.
+     - ``credits`` run. Protocol model check.
+     - Closed
    * - 4
-     - The asynchronous AND of finding 2 lets a ready output fall at any time,
-       also just before an edge, within the partner's setup window. The
-       partner can then count a beat as taken that the engine did not take.
-       The AND needs a timing exception on every ready output, and it leaves
-       registered valid outputs high until the synchronous reset reaches them.
-     - Every ready and valid output is cleared by a registered reset two flops
-       after the synchronizer (``rst_port_n``), and the logic behind the ports
-       is reset one cycle later (``rst_core_n``). There is no asynchronous AND,
-       and every output changes only after a clock edge. The bench assertion of
-       finding 2 becomes: no handshake from the fourth ``core_clk`` edge after
-       ``core_rst_n`` falls until the domain leaves reset.
-     - ``core_reset`` run with that assertion. Four-state simulation.
+     - An asynchronous AND on the ready outputs can fall inside the
+       partner's setup window.
+     - Registered port reset (``rst_port_n``), with the logic behind it reset
+       a cycle later.
+     - ``core_reset`` run. Four-state reset check.
+     - Open until the four-state check passes on the frozen RTL. It last
+       passed before the transmit TLAST change.
    * - 5
-     - After a core reset the operation number returns to its reset value,
-       which can equal the number of the aborted operation. Stale chunks and
-       credits with that number are then taken as current, so the fix of
-       finding 3 fails whenever the old number was the reset value. An engine
-       that is reset and restarted while another still runs the old operation
-       meets the same fault.
-     - After a core reset ``net_crin_ready`` stays low, and every chunk and
-       gather data beat is dropped and counted, until a ``CTRL.START``
-       supplies the operation number. Every engine of an all-to-all must be
-       reset before any engine restarts.
-     - ``core_reset`` run. Protocol model check, with one core reset of one
-       or both engines.
+     - After a core reset the operation number can equal the aborted one, so
+       stale traffic is taken as current.
+     - No traffic or credit is taken until a ``CTRL.START`` supplies the
+       number. Every engine is reset before any restarts.
+     - ``core_reset`` run. Protocol model check with a core reset.
+     - Closed
+
+Finding 5 was first covered by ``tests/bist_fault``, which last passed before
+the RTL freeze and is not part of the sign-off bench. It now rests on the
+``bist`` run, which makes the same check on more SRAMs. The README lists every
+open item.

@@ -2,79 +2,110 @@
 Chomutov-A2A integration
 =========================
 
-Chomutov-A2A is delivered as one hard block, ``a2a_top``, of 317.952 x 419.040 um
-(Runs record, section Routing the top), built on ASAP7 and timed at
-1.0625 GHz (941 ps). It contains the spine and four placed instances of the
-hardened slice, ``a2a_slice``. You place it with the DMA engine beside its
-north edge and the MAC's network ports toward its south edge, and you connect
-APB, the clocks, the resets and test on its west edge. The ports and registers
-are given in the Interface and the design in the Specification.
+Chomutov-A2A is delivered as one hard block, ``a2a_top``, of
+317.952 x 419.040 um (Runs record, section Routing the top), built on ASAP7
+and timed at 1.0625 GHz (941 ps). It contains the spine and four placed
+instances of the hardened slice, ``a2a_slice``. You place it with the DMA
+engine beside its north edge and the MAC's network ports toward its south
+edge, and you connect APB, the clocks, the resets and test on its west edge.
+The ports and registers are given in the Interface and the design in the
+Specification.
 
 Hand-off views
 ==============
 
-The Makefile builds the views below. Paths are relative to the repository, and
-``build/`` is a link to a folder outside it. ``make pnr-a2a_top-backend`` builds
-the top's layout with everything that it needs from the slice, and
+``make handoff`` writes the views below for both levels into
+``build/handoff`` and reads each one back in a fresh session. It fails if a
+view is missing or does not load. ``make pnr-a2a_top-backend`` builds the
+top's layout with everything that it needs from the slice, and
 ``make pnr-a2a_slice-backend`` builds the slice's layout and views alone.
+Paths are relative to the repository, and ``build/`` is a link to a folder
+outside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 34 10
+   :widths: 28 36 36
 
    * - View
      - ``a2a_top``
      - ``a2a_slice``
-     - Stage
    * - GDS
-     - ``build/pnr/a2a_top/5_final.gds``
-     - ``build/pnr/a2a_slice/5_final.gds``
-     - final
-   * - DEF
-     - ``build/pnr/a2a_top/5_final.def``
-     - ``build/pnr/a2a_slice/5_final.def``
-     - final
-   * - Netlist, with scan chains
-     - ``build/pnr/a2a_top/5_final.v``
-     - ``build/pnr/a2a_slice/5_final.v``
-     - final
-   * - SPEF
-     - ``build/pnr/a2a_top/5_final.spef``
-     - ``build/pnr/a2a_slice/5_final.spef``
-     - final
+     - ``a2a_top.gds``
+     - ``a2a_slice.gds``
    * - LEF abstract
-     - ``build/pnr/a2a_top/a2a_top.lef``
-     - ``build/pnr/a2a_slice/a2a_slice.lef``
-     - views
+     - ``a2a_top.lef``
+     - ``a2a_slice.lef``
+   * - Netlist, with scan chains
+     - ``a2a_top.v``
+     - ``a2a_slice.v``
+   * - Netlist with supply pins
+     - ``a2a_top_power.v``
+     - ``a2a_slice_power.v``
+   * - SPEF, read at every corner
+     - ``a2a_top.spef``
+     - ``a2a_slice.spef``
    * - Liberty at SS, TT and FF
-     - ``build/views/a2a_top/a2a_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``
-     - ``build/views/a2a_slice/a2a_slice_ss.lib``, ``_tt.lib`` and
-       ``_ff.lib``
-     - views
-   * - SDC for ``func``, ``bist`` and ``shift``
-     - ``constraints/a2a_top/func.sdc``, ``bist.sdc`` and ``shift.sdc``
-     - ``constraints/a2a_slice/func.sdc``, ``bist.sdc`` and ``shift.sdc``
-     - source
-   * - Scan chain order
-     - ``build/pnr/a2a_top/chains.txt``
-     - ``build/pnr/a2a_slice/chains.txt``
+     - ``a2a_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+     - ``a2a_slice_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+   * - Flat SDC of ``func``, ``bist`` and ``shift``
+     - ``a2a_top_func.sdc``, ``_bist.sdc`` and ``_shift.sdc``
+     - ``a2a_slice_func.sdc``, ``_bist.sdc`` and ``_shift.sdc``
+
+The files below are made by the layout flow or kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - File
+     - Path
+     - Made by
+   * - DEF of each level
+     - ``build/pnr/a2a_top/5_final.def``, ``build/pnr/a2a_slice/5_final.def``
+     - final stage
+   * - Scan chain order of each level
+     - ``build/pnr/a2a_top/chains.txt``, ``build/pnr/a2a_slice/chains.txt``
      - placement
    * - Supply feed points
      - ``build/pnr/a2a_top/supply_feeds.txt``
-     -
      - floorplan
+   * - BIST map, scan chain summary and full order, pin map, clock pins
+     - ``doc/generated/bist_map.rst``, ``scan_chains.rst``,
+       ``scan_chains.txt``, ``pin_map.rst`` and ``clock_pins.rst``
+     - ``make integration-tables``
 
 The platform has no layout of the SRAM, so ``fakeram_256x64`` stays an empty
 cell in every GDS, and you must merge your memory's layout in its place. The
 slice's Liberty views are written from the routed slice with its extracted
-parasitics, one corner a view, and carry the slice's clock latency.
+parasitics, one corner a view, and carry the slice's clock latency. The top's
+Liberty views are written the same way from constraints without the outside
+driving cells, so that no arc counts a port's driver.
 
-Each mode's SDC file reads the clock and port files beside it. The port files
-read the SDC procedures of the sign-off command (``at_mean_arrival``), which
-count every budget from the mean clock arrival at the registers, so you need
-them wherever you read the constraints. Set ``clock_tree_built`` to 1 before
-you read a file once the clock tree is built, so that the clocks are
-propagated.
+The top's Liberty view at SS gives setup times at its inputs equal to flat
+timing of the routed top, but clock-to-output times about 40 ps lower than
+flat timing, as if the 5% late derate were left out. ``make handoff`` compares
+the worst port of each group and writes the difference to
+``build/handoff/port_compare.txt``. When you time your design with the top's
+Liberty view, apply a late derate of 1.05 to the block's output arcs. For
+sign-off, time the block from its flat netlist, SPEF and SDC instead.
+
+The tables in ``doc/generated`` are generated from the routed databases of
+both levels and the RTL by ``scripts/gen_bist_map.tcl``,
+``scripts/gen_scan_chains.tcl`` and ``scripts/gen_pin_map.tcl``, and are
+included below. ``make integration-tables`` regenerates them.
+``make integration-tables-check`` regenerates them in
+``build/integration_tables`` and fails if any committed table differs, so you
+should run it on every new layout before you use the tables.
+
+The flat SDC of each mode is written after the level's own constraints have
+been read on the routed layout. Every port budget in it names its reference
+pin, a register of the level at the mean clock arrival (in the top, a register
+of the spine), so you can read it without the project's scripts. The source
+constraints in ``constraints/`` read the clock and port files beside them and
+the SDC procedures of the sign-off command (``at_mean_arrival``), which count
+every budget from the mean clock arrival at the registers. Set
+``clock_tree_built`` to 1 before you read them once the clock tree is built, so
+that the clocks are propagated.
 
 Clocks and resets
 =================
@@ -97,12 +128,57 @@ Clocks and resets
      - Active low, asynchronous
      - Each has its own synchronizer in the block
 
+Both clocks and both resets enter on the west edge on M6, at the pin centres
+below, given by the centre of each pin shape.
+
+.. include:: generated/clock_pins.rst
+
 The block crosses between the clocks itself, so you need no synchronizer
 outside it. Its clock tree is budgeted at most 600 ps from ``core_clk`` to any
-flop or macro, with at most 100 ps of skew (Specification, section Clock tree).
+flop or macro, with at most 250 ps to each slice clock pin and at most 100 ps
+of skew (Specification, section Clock tree). The project's clock check
+(``make check-clock-a2a_top``) measures the tree of the routed top, linked
+flat with the routed slice and the extracted wires of both levels, at SS and
+FF. It reports each arrival as the midpoint between early and late arrival,
+which with the constraints' 5% derates is the delay without derate. The
+release figures of the clock check are in the README, section Targets and
+results, each with the layout that it was measured on.
+
+.. list-table:: ``core_clk`` figures of the project's clock check
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Limit
+   * - Insertion delay, pin to the latest flop or SRAM clock pin
+     - 600 ps
+   * - Skew over the flops of both levels
+     - 100 ps
+   * - Arrival at each of the four slice clock pins
+     - 250 ps at SS
+   * - Arrival at the spine's flops, the slices' flops and the 34 SRAM clock
+       pins
+     - None, reported
+
+When you balance ``core_clk`` across your own design, treat the block as a sink
+whose registers see the clock from about the insertion delay less the skew up
+to the insertion delay, at SS and at FF, as the README gives them in section
+Targets and results. The skew inside the block is already part of its own
+timing and of its timing views.
+
+The clock check measures ``core_clk`` only, so no insertion or skew figure
+exists for ``apb_clk``. The APB tree is built for skew alone and is not padded
+to the core registers. In ``shift`` the constraints run both clocks at 10 ns
+in phase, and what they time is the scan chains, including the lockup latch
+between the ``apb_clk`` flops at the head of spine chain 0 and its
+``core_clk`` flops. The functional D pins of the scan flops are not timed in
+``shift``, because every scan flop takes its scan input while ``test_se`` is 1
+(Specification, section Clock tree). Bring both clocks to their pins in phase
+in ``shift``, as the constraints assume.
+
 You must keep both clocks running while a reset is asserted, because all
-flops except the reset synchronizers reset synchronously. The testbench holds both
-resets for 40 ``core_clk`` cycles at power-on and releases ``apb_rst_n``
+flops except the reset synchronizers reset synchronously. The testbench holds
+both resets for 40 ``core_clk`` cycles at power-on and releases ``apb_rst_n``
 first. An APB access that reaches the core while it is still in reset ends
 with PSLVERR and has no effect. After the resets, you load the shadow table,
 swap it in and write ``CTRL.START`` (Interface, section APB registers).
@@ -115,12 +191,29 @@ Power
 =====
 
 The block's supply pins are its VDD and VSS straps on M7, 0.544 um wide, with
-one pair every 20 um across the whole die. You feed them from an M8 grid with a 40 um
-pitch whose straps alternate between VDD and VSS, and the supply feed points
-file lists every point where such a strap meets an M7 strap. The block routes
-on every layer up to M7, so only M8 and above may cross it. The static IR drop
-inside the block is limited to 3% per rail, 2% in the top and 1% in the slices
-(Specification, section Power).
+one pair every 20 um across the whole die. The block routes on every layer up
+to M7, so only M8 and above may cross it. The static IR drop inside the block
+is limited to 3% per rail, 2% in the top and 1% in the slices (Specification,
+section Power).
+
+The floorplan takes your M8 straps to run east to west, one every 20 um and
+alternating between the nets, so that each net has a strap every 40 um. The
+VDD straps lie at y = 10 + 40j um (j = 0 to 10) and the VSS straps at
+y = 30 + 40j um (j = 0 to 9). The 16 VDD straps on M7 sit at
+x = 11.752 + 20k um and the 16 VSS straps at x = 11.080 + 20k um (k = 0 to
+15), each running the full height of the die. The block is fed at every point
+where an M8 strap meets an M7 strap of its own net. The supply feed points
+file therefore holds 176 VDD points and 160 VSS points, 336 in all, each given
+by net, layer and x and y in um. The floorplan writes this file, and the top's
+sign-off reads the same points as its supply sources, so the block's IR drop
+is analysed with your M8 grid as assumed here. If your grid differs in pitch,
+offset or direction, the block's IR drop must be analysed again with your own
+feed points.
+
+With this feed the top's drop exceeds its 2% limit, worst in the south margin
+under the slices and at the slices' supply pins. The README gives the figure in
+its targets table. Until the grid is strengthened, you should feed the block
+from a denser M8 grid or analyse its drop with your own grid.
 
 Pins
 ====
@@ -155,6 +248,11 @@ Pins
      -
      -
 
+The table below is generated from the routed database and groups every signal
+pin by edge and layer.
+
+.. include:: generated/pin_map.rst
+
 The port budgets that your side must meet are in the Specification, section
 Timing budgets. They assume that the DMA engine sits beside the north edge and
 that the MAC is across the die.
@@ -168,6 +266,56 @@ AXI4-Stream rules of the Interface, section Handshakes. The engine reaches
 full receive rate only if the MAC starts a chunk for a slice only while
 ``net_rx_slice_ready`` allows it, and full transmit rate only if the DMA
 engine keeps its gather read latency within the Interface's limit.
+
+DMA engine
+----------
+
+The DMA engine returns the beats of each gather request on the lane named by
+the tag's slice field, with the tag on every beat and TLAST on the last. It
+must return the requests of one lane in the order in which they were made,
+and must not start a request's data before the cycle after its handshake. The
+gather read latency, from request handshake to first beat, must stay at or
+under 800 cycles if the engine is to keep full transmit rate. A longer latency
+lowers the rate and loses no data (Interface, section Host side).
+
+MAC
+---
+
+The MAC must start a chunk for slice s, which carries source peers 16s to
+16s + 15, on a receive lane only while ``net_rx_slice_ready[s]`` is 1 and no
+other lane carries an unfinished chunk for slice s. This is the slice-ready
+rule, and full receive rate depends on it. A MAC that presents chunks in their
+order of arrival instead saturates at 0.655 of the lane rate. The MAC must also
+keep the beats of one chunk together on one lane and in order (Interface,
+section Network side). Where two lanes break the rule for one slice, no beat is
+lost, but the spine serves the lanes in turn and the rate drops (Interface,
+section Where requests meet).
+
+Resets and restarts
+-------------------
+
+A core reset aborts the operation on every peer. Seen at the pins, no core
+port makes a handshake from the fourth ``core_clk`` edge after ``core_rst_n``
+falls until at least four edges after it rises (Specification, section
+Resets). Around a reset the MAC must:
+
+* discard a transmit chunk cut off by the reset, which never shows TLAST,
+* discard the chunks and credit messages addressed to the engine while its
+  core is in reset (Interface, section Network side).
+
+After the reset, ``net_crin_ready`` stays low until the first ``CTRL.START``,
+so credit messages wait at the MAC, and every chunk and gather beat that
+arrives before that start is taken, dropped and counted (Interface, section
+Where requests meet).
+
+A restart after a core reset involves every engine of the all-to-all and the
+fabric, because a one-bit operation number cannot tell late messages of two
+earlier operations apart. The system must reset every engine, release the
+resets only when the fabric holds no chunk or credit message sent before them,
+restart no engine before every engine has left reset, and restart an engine
+only after every gather read that it issued before the reset has returned
+(Specification, section Resets). Consecutive operations must alternate
+``CTRL.OP`` (Interface, section APB registers).
 
 Test
 ====
@@ -183,8 +331,13 @@ flops each. Spine chain 0 begins with the ``apb_clk`` flops, followed by a
 lockup latch and then ``core_clk`` flops. The flops of the reset synchronizers
 are not scanned. The chains are stitched during placement, and the chain order
 file lists every chain from scan in to scan out with its length and its number
-of inverting flops. The RTL drives ``test_so`` to 0, so you must take patterns from the
-netlist of the layout. The project generates no test patterns.
+of inverting flops. The RTL drives ``test_so`` to 0, so you must take patterns
+from the netlist of the layout. The project generates no test patterns.
+
+In ``shift`` the constraints time the chains, the lockup latch included, and
+not the functional D pins of the scan flops. The scan shift simulation
+flushes every chain of both routed levels and fails if any scan flop takes its
+D input (Specification, section Clock tree).
 
 Memory BIST runs March C- on all 34 SRAMs at once, in about 2,600 cycles
 (2,594 in the bist run of the sign-off bench), and reports one fail bit for
@@ -193,15 +346,102 @@ active and follow the procedure of the Interface, section Memory BIST. BIST
 overwrites every SRAM, so you must reset the core and reload both tables
 afterwards.
 
+BIST map
+--------
+
+The map below gives every SRAM with its BIST index, the register bit that
+reports it and its placement in the top. SRAM 8s + b is staging bank b of
+slice s and is reported in ``BIST_FAIL0`` bit 8s + b, and SRAMs 32 and 33 are
+tables 0 and 1 in the spine, reported in ``BIST_FAIL1`` bits 0 and 1
+(Interface, sections APB registers and Memory BIST). ``STATUS.BIST_FAIL``
+(bit 5) is set when any of the 34 bits is set. The generator takes the
+numbering from the RTL's BIST controller, CSR block and fail-bit connections,
+and stops if any of them changes.
+
+An instance is named as in the top's netlist. The part after ``u_sliceN/`` is
+the instance in the slice, whose dots are part of the flat names that
+synthesis writes. x and y are the lower-left corner of the placed SRAM in the
+top, in um from the southwest corner of the die. The SRAMs of a slice are
+placed through their slice's placement, so the mirrored west slices
+(``u_slice0`` and ``u_slice2``, placed MY) turn each SRAM's orientation about
+the y axis.
+
+.. include:: generated/bist_map.rst
+
+Scan chain order
+----------------
+
+The summary below gives every chain with its ports, length, clocks, lockup
+latches and first and last flops. The full order, every element from scan in
+to scan out, is in ``doc/generated/scan_chains.txt``, where each chain also
+gives its number of inversions between the ports. Every chain has an
+inversion count of the same parity as its length, so you take the QN stages
+of the flops into account when you write patterns. Some chains carry pairs of
+inverters added on the scan path after stitching, which do not change the
+parity.
+
+The generator follows each chain from its ``test_si`` port through the routed
+netlists of both levels, through buffers and inverters, and crosses each slice
+by the slice's own chains. It fails unless every chain ends at the
+``test_so`` port of the same number, every scan flop of each level lies on a
+chain, and each level's order equals the chain order file written when the
+chains were stitched. The one lockup latch, ``scan_lockup_0`` in spine chain 0,
+is clocked by ``apb_clk`` and sits between the last ``apb_clk`` flop and the
+first ``core_clk`` flop.
+
+.. include:: generated/scan_chains.rst
+
+What the figures rest on
+========================
+
+The SRAM, ``fakeram_256x64``, has a Liberty view at typical conditions only,
+which serves every corner. The constraints of both levels derate its cell
+delays by 10% (late 1.10, early 0.90) in place of the 5% OCV derate of the
+other cells. Every figure at SS or FF that includes an SRAM's own delay or
+check is therefore an estimate: the SRAM path slacks, the setup and hold slack
+of paths through the SRAMs, and the timing views' SRAM arcs. The clock
+arrival at the SRAM clock pins is measured on the routed wires and does not
+depend on the SRAM's view. The SRAM's power comes from the same typical view
+(1.345 pJ on each clock edge), and its layout is an empty cell, so DRC and LVS
+do not cover its inside.
+
+The top is placed, routed and timed against the slice's abstract, its LEF view
+and its Liberty views at SS, TT and FF, written from the routed slice with its
+extracted parasitics and its clock latency. The top's own timing figures and
+its timing views rest on that abstract. The project's clock check and flat
+timing instead link both routed netlists with the extracted wires of both
+levels, so their figures are measured on the full layout. Flat timing counts
+the top's port budgets from the mean arrival at the spine's registers, as
+sign-off does, so the two read the same budgets. Sign-off read the top's setup
+slack about 9 ps worse than the router in run "engineering change", and the
+top's setup repair aims 15 ps above zero for that reason. The release figures
+of both are in the README, section Targets and results.
+
+The following figures in this guide are estimates:
+
+* every SRAM timing figure at SS and FF, for the reason above,
+* the static IR drop of the top for your own grid, since it is analysed with
+  the supply fed at the points of the M8 grid assumed under Power,
+* the receive rate of 0.655 of the lane rate for a MAC that breaks the
+  slice-ready rule, which is worked out for lanes loaded to 0.75 with chunk
+  owners spread evenly, not measured.
+
+The pin positions, the BIST map and the chain order are read from the routed
+databases. The clock figures are those of the project's clock check on the
+layout that the README names.
+
 What is open
 ============
 
-* ``a2a_slice`` is signed off. ``a2a_top`` fails its sign-off on setup by
-  18.5 ps on two endpoints and on static IR drop (2.94% against 2%), so its
-  views are not yet release views. The README lists every open item.
-* Flat timing across both levels misses at the top (setup -42.2 ps in func
-  and bist, hold -13.6 ps at FF), and the slice clock pins arrive at about
-  267 ps at SS against the plan's 250 ps.
+* ``a2a_slice`` is signed off. ``a2a_top`` passes every sign-off check but
+  static IR drop, which exceeds the top's 2% with the M8 feed assumed in
+  section Power, so the block is not signed off. The README lists every open
+  item with its figure.
+* The top's Liberty views read clock-to-output about 40 ps below flat timing
+  (section Hand-off views).
+* The block has no IR figure for your own grid.
+* No clock figure exists for the ``apb_clk`` tree, since the clock check
+  measures ``core_clk`` only.
 * A waiting receive lane takes one beat before its TREADY falls (Interface,
   section Where requests meet). A MAC that keeps the rules of the Interface,
   section Network side, never presents that case.

@@ -6,8 +6,8 @@ The credit, window, operation and reorder rules of the engine are checked in
 two Murphi models before the RTL of ``tx_packer``, ``rx_stager`` and
 ``rx_window`` is written. The engine protocol model covers the messages that
 engines exchange. The slice receive model covers the receive pipeline of one
-slice, cycle by cycle. Both are small on purpose: every size is the smallest at
-which requests collide.
+slice, cycle by cycle. Both are small on purpose, and every size is the
+smallest at which requests collide.
 
 You run both models with ``make model``. The target is outside CI. It uses the
 Rumur model checker (Debian package ``rumur``), which turns each model into a C
@@ -58,18 +58,24 @@ Core resets                 any                         1 round
 A message that the receiving state does not expect is an error. Without the
 reset option every drop is an error. With it, a drop is an error when the
 message belongs to the operation that the engine is in or will start next.
-The model checks:
+The model checks four properties.
 
-* ownership: no gather work is taken without a credit, no credit is taken or
-  banked for another operation, no counter saturates, and the credits of an
-  operation between a sender and its receiver always add up to
-  ``CHUNKS_PER_PEER``,
-* data: every chunk is accepted exactly once and only into its own operation,
-  and stale gather data is never sent,
-* order: the window base moves only over chunks that have arrived,
-* deadlock: a state with no enabled rule is an error, and the liveness
-  property says that from every reachable state both engines can still finish
-  their last operation.
+Ownership
+   No gather work is taken without a credit, no credit is taken or banked for
+   another operation, no counter saturates, and the credits of an operation
+   between a sender and its receiver always add up to ``CHUNKS_PER_PEER``.
+
+Data
+   Every chunk is accepted exactly once and only into its own operation, and
+   stale gather data is never sent.
+
+Order
+   The window base moves only over chunks that have arrived.
+
+Deadlock
+   A state with no enabled rule is an error, and the liveness property says
+   that from every reachable state both engines can still finish their last
+   operation.
 
 Slice receive model
 ===================
@@ -230,8 +236,8 @@ the same from run to run. Trace lengths are from the same run of
 In ``engine_protocol_old_start`` engine 0 has sent chunks 0 to 2 and received
 all of engine 1's chunks, but the credit for its chunk 2 is still in the
 network. Engine 0 starts operation 1, the late credit of operation 0 arrives
-with the other operation number and is banked for operation 2. This is the
-first finding of the design review, found in 44 steps.
+with the other operation number and is banked for operation 2. This is
+finding 1 of the Design review, section Second review, found in 44 steps.
 
 In ``engine_protocol_gather_per_bit`` the walker issues a third gather on a mask
 bit that still shows the two credits already spent.

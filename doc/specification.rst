@@ -38,8 +38,8 @@ are given in the Interface.
      - ``u_slice0`` (NW), ``u_slice1`` (NE), ``u_slice2`` (SW) and
        ``u_slice3`` (SE). Slice s owns peers 16s to 16s+15.
    * - Size
-     - 156,353 cells at synthesis, of which 31,667 are in each slice and
-       29,685 in the spine (section Measured sizes)
+     - 31,667 cells in each slice and 31,684 in the spine at synthesis
+       (section Planned sizes)
    * - Outlines
      - Slice 123.552 x 185.760 um, die 317.952 x 419.040 um (section Outlines)
    * - ``CHUNKS_PER_PEER``
@@ -131,11 +131,11 @@ A credit message for peer p carries a count and an operation number. The slice
 that owns p adds the count to p's send credits if the number is the current
 one, and to p's bank if it is the other one. Both counters saturate at
 ``CHUNKS_PER_PEER``. A message that would take either past it raises a sticky
-overflow flag and is counted in ``ERR_s``. Until the first start after
-power-on or a core reset, ``net_crin_ready`` is low and credit messages wait at the MAC, because a grant
-from a peer that started earlier would otherwise be lost and that peer's
-operation would never end. A credit message is therefore never dropped for
-arriving before a start.
+overflow flag and is counted in ``ERR_s``. Until the first start after power-on
+or a core reset, ``net_crin_ready`` is low and credit messages wait at the MAC,
+because a grant from a peer that started earlier would otherwise be lost and
+that peer's operation would never end. A credit message is therefore never
+dropped for arriving before a start.
 
 A peer's mask bit is set while its credits exceed its reserved credits. The
 walker takes a set bit as permission for exactly one gather of that peer, and
@@ -267,15 +267,15 @@ host read request.
 
 The lane skid registers keep every ready and valid at the pins in a flop of its
 own, so that the port reset and the BIST hold reach the pins directly. They are
-also the largest part of the spine (section Measured sizes).
+also the largest part of the spine (section Planned sizes).
 
 Sizes and margins
 =================
 
 The figures in this section are derived from the rates, the SRAM and the
 synthesized netlists. A measured figure names the run that made it. Layout
-runs are those of the Runs record, and bench and synthesis figures are those of
-the README, section Targets and results.
+runs are those of the Runs record, and the release figures of the bench,
+synthesis and layout are in the README, section Targets and results.
 
 Throughput
 ----------
@@ -284,7 +284,8 @@ Each slice must carry one 128-bit beat per direction every 1.33 cycles, which
 is 0.75 beats a cycle. Across four slices this gives 4 × 128 bits × 0.75 ×
 1.0625 GHz = 408 Gb/s per direction. The workload run measures the cycles per
 1,000 beats on the slowest slice and direction, and 1,000 / 0.75 gives the
-limit of 1,333. The workload run of the sign-off bench measured 1,238.
+limit of 1,333. The measured figure is in the README, section Targets and
+results.
 
 Staging buffers
 ---------------
@@ -347,8 +348,8 @@ cells a slice.
      - 2,048
      - 39,184
 
-The slice of the final RTL synthesizes to 31,667 cells at 32 (section Measured
-sizes).
+The sweep's counts come from its own synthesis runs. The frozen RTL
+synthesizes to 31,667 cells a slice at 32 (section Planned sizes).
 
 Credit counts are 8 bits wide, so every value of the range fits.
 
@@ -417,11 +418,12 @@ reads and 0.38 multiplies a cycle. The table port is therefore about 94% busy
 at full rate and the three-stage multiplier about 38%, so the table port leaves
 little margin. The workload figure above includes the walker.
 
-Measured sizes
---------------
+Planned sizes
+-------------
 
-Both levels were synthesized at ``CHUNKS_PER_PEER`` 32 (README, section Targets
-and results). The ceilings are the specification's limits.
+Both levels are planned at the size of their synthesized netlists of the
+frozen RTL at ``CHUNKS_PER_PEER`` 32, as the synthesis reports give them. The
+ceilings are the specification's limits.
 
 .. list-table::
    :header-rows: 1
@@ -431,30 +433,60 @@ and results). The ceilings are the specification's limits.
      - Flops
      - SRAMs
      - Standard cell area
-     - Estimate
      - Ceiling
    * - ``a2a_slice``
      - 31,667
      - 10,916
      - 8
      - 5,277 um²
-     - 27,000
      - 54,000
    * - Spine (``a2a_top`` without its slices)
-     - 29,685
+     - 31,684
      - 10,384
      - 2
-     - 4,761 um²
-     - 17,000
+     - 4,996 um²
      - 34,000
 
-The slice is 17% above its estimate and the spine 75% above. Most of the
-spine's excess is in the lane skid registers, which hold two words for each of
-about 2,600 bits of the host and network lanes. Every bit has two flops, a
-select and the inverters that the inverting-output flops need. A count of the
-synthesized netlist of the top gives 5,200 flops and about 13,200 cells in the
-16 lane skid registers, and about 700 more cells in the skid registers of
-``host_gq`` and ``net_crout`` with their input selection.
+The first estimates, made before the RTL was written, were 27,000 cells a
+slice and 17,000 for the spine. The slice came out 17% above its estimate and
+the spine 86% above, which leaves the spine 7% below its ceiling. The spine's
+excess is in registers. Its synthesis report counts cells by type only, and
+10,384 flops, 8,428 inverters and 5,240 AO32 and AO33 cells make up 76% of its
+cells. The register names of the synthesized netlist give the flops by unit.
+
+.. list-table:: Spine flops by unit
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - Lane skid registers in ``lane_pipes``, on the gather, host write,
+       transmit and receive lane of each of the four slices
+     - 5,200
+   * - The four slice walkers in ``walker``
+     - 2,752
+   * - Shared part of ``walker`` (table jobs, multiplier, tag pipe, scatter
+       address service)
+     - 1,012
+   * - ``table_store``, with the BIST collars
+     - 432
+   * - ``csr``
+     - 301
+   * - Rest of ``lane_pipes`` (``host_gq`` and ``net_crout`` skid registers,
+       credit router, ``rx_steer``)
+     - 289
+   * - ``apb_bridge``
+     - 225
+   * - ``mbist_ctrl``
+     - 166
+   * - Synchronizers and the port and core reset registers
+     - 7
+   * - Total
+     - 10,384
+
+The lane skid registers hold two words for each of the 2,600 bits of the
+sixteen host and network lanes, and together with the slice walkers'
+registers and the port-facing skid registers of ``host_gq`` and
+``net_crout`` they hold 78% of the spine's flops.
 
 Memory BIST
 -----------
@@ -523,29 +555,50 @@ shared out as follows.
      - About 230 to 270 ps, written into the slice abstract with its FF values
    * - Total insertion delay
      - At most 600 ps (250 + 270 = 520 ps leaves 80 ps)
-   * - Spine leaves, the interface flops on each slice branch included
-     - Padded to the slice pin arrival plus the slice latency
+   * - Spine registers, the interface flops on each slice branch included
+     - Mean arrival within 8 ps of the slice pin arrival plus the slice
+       latency, as far as the slice pin limit allows
    * - Skew across both levels
      - At most 100 ps
 
-Padding the spine leaves means that a path between a slice and the spine sees
-only the OCV of its own branches, not the whole slice tree. Skew and hold are
-checked flat at SS and FF.
+Balancing the spine's registers against the slices' registers means that a
+path between a slice and the spine sees only the OCV of its own branches, not
+the whole slice tree. Skew and hold are checked flat at SS and FF.
 
 As built, the trunk leaves the pin through a buffer beside it, runs north up
 the west margin and then east along the middle channel, with a BUFx24 (SLVT)
 about every 110 um on M6 and M7 wires of three times the minimum width and
 twice the spacing. At the centre it feeds two branch buffers on the spine's
 axis, each level with the clock pins of one slice pair, and the root of the
-spine's tree. The tree builder builds the spine's tree from that root for skew
-alone, with a 40 ps slew aim, and each SRAM gets a buffer of its own beside
-its nearest register's leaf. The flow then pads the earlier side, either the
-spine's root or both slice branches behind one delay chain, until the spine's
-mean register arrival meets the slice pin arrival plus the slice latency. The
-APB tree is padded to the core registers too, since scan shift runs both
-clocks in phase and the APB crossing's core-side flops keep their hold checks.
-The slice builds its own tree for skew alone as well, aims its mean insertion
-at about 254 ps at placement, and adds root delays if it falls short.
+spine's tree. The tree builder builds the spine's tree from that root, and the
+APB tree from its pin, for skew alone with a 40 ps slew aim, and each SRAM gets
+a buffer of its own beside its nearest register's leaf. The slice builds its
+own tree for skew alone as well, aims its mean insertion at about 254 ps at
+placement, and adds root delays if it falls short.
+
+The top's clock tree step then delays the earlier side until the spine's mean
+register arrival is within 8 ps of the slice pin arrival plus the slice
+latency. Where the spine is earlier, its root waits behind delay buffers.
+Where the slices are earlier, both slice branches wait behind one delay chain
+at the centre, which keeps the four slice pins together. Each slice delay also
+unloads the centre net and so brings the spine's root earlier, so the step
+reads the spine's arrival again after every delay. It adds no slice delay that
+would take the slice pins past 250 ps, because the slice budgets assume that
+limit, so the limit takes precedence over the balance. At the clock tree stage
+of the top's current layout the step added two slice delays, and at SS on
+estimated wires the slice pins arrive at 240.7 ps, the spine's registers at a
+mean of 483.5 ps and the slices' registers at 484.4 ps. The routed figures of
+the project's clock check are in the README, section Targets and results.
+
+The APB tree is not padded to the core registers. In ``shift`` the constraints
+false-path the D pin of every scan flop whose scan enable comes from
+``test_se``, because such a flop takes its scan input while ``test_se`` is
+high. The scan shift simulation justifies this exception. It flushes every
+chain while the logic at the D pins follows the shifted state and fails if any
+scan flop takes its D input, and its negative run, in which one flop's scan
+enable is held low, fails as it must. What ``shift`` times is the chains
+themselves, including the lockup latch between the ``apb_clk`` head of spine
+chain 0 and its ``core_clk`` flops.
 
 Resets
 ------
@@ -578,9 +631,9 @@ A core reset alone has these effects:
   discard it.
 * An APB access to a register while the core is in reset ends with PSLVERR and
   has no effect. ``apb_prdata`` is free on such an access, as on every access
-  that ends with PSLVERR. After the reset the core side accepts a new request only once
-  it has seen the handshake idle. The APB side sees every core reset pulse
-  through its own synchronizer.
+  that ends with PSLVERR. After the reset the core side accepts a new request
+  only once it has seen the handshake idle. The APB side sees every core reset
+  pulse through its own synchronizer.
 
 A one-bit operation number cannot protect a restart, because late credits of
 the operation before the aborted one and messages of the aborted one can both
@@ -655,34 +708,32 @@ can still cross it.
 Outlines
 --------
 
-The slice is a tall 2:3 rectangle (width to height) at 53% utilization,
-counted as standard cells and SRAMs over the core area. The synthesized slice
-has 5,277 um² of standard cells and eight SRAMs of 16.72 x 42 um (5,618 um²),
-10,895 um² in all. At 53% this needs a core of 20,556 um², which at 2:3 is
-117.1 x 175.6 um. With a core margin of 1.08 um on every side, and the outline
-snapped to 0.432 um across (sites and M5 tracks) and 2.16 um up (rows and M4
-tracks), the slice would be 119.232 x 179.280 um.
+The slice is a tall 2:3 rectangle (width to height) sized at 53%
+utilization, counted as standard cells and SRAMs over the core area. The
+sizing takes the synthesized slice with every flop counted at the size of the
+scan flop that replaces it in layout, 0.073 um² more for each of the 10,916
+flops. This gives 6,073 um² of standard cells, and with eight SRAMs of
+16.72 x 42 um (5,618 um²) 11,691 um² in all. At 53% this needs a core of
+22,058 um², which at 2:3 is 121.3 x 181.9 um. A core margin of 1.08 um on every
+side, and snapping to 0.432 um across (sites and M5 tracks) and 2.16 um up
+(rows and M4 tracks), give the outline of 123.552 x 185.760 um.
 
-The outline used is 123.552 x 185.760 um (run "32 chunks a peer"), 4.3 um
-wider, 6.5 um taller and 7% larger in area than that. The floorplan counts
-every flop at the size of the scan flop that replaces it in layout, which is
-0.073 um² more for each of the 10,916 flops (796 um²). It therefore sizes the
-core for 6,073 um² of standard cells, 11,691 um² in all, and 22,058 um² of core
-(121.3 x 181.9 um), which the margins and snapping take to 123.552 x 185.760
-um. The placed slice is at 54% utilization in that run.
+The project's outline check repeats this derivation from the synthesized
+netlist and fails unless the routed slice has that outline, within 2% of 2:3.
+The utilization after placement and after routing is reported and is not held
+to 53%, because the layout's buffers and clock tree add cells. In run "slice
+to GDS" the check reports 54.2% placed and 56.3% routed.
 
 The die is 317.952 x 419.040 um (Runs record, section Routing the top). Across,
 two slices of 123.552 um, a spine of 60.48 um and two side margins of 5.184 um
 make 317.952 um. Down, two slices of 185.760 um, the 8.64 um channel, a south
-margin of 17.28 um and a north margin of 21.6 um make 419.04 um. The north and
+margin of 17.28 um and a north margin of 21.6 um make 419.040 um. The north and
 south margins hold the lane registers and port buffers under the pins and the
-horizontal tracks that take the lanes into the spine. The north margin is 4.32
-um taller, because the host lanes of all four slices enter the spine there
+horizontal tracks that take the lanes into the spine. The north margin is
+4.32 um taller, because the host lanes of all four slices enter the spine there
 beside the tables. Narrower margins and a 50.112 um spine overflowed global
 routing or left detailed routing thousands of markers at the spine's northwest
-corner (Runs record, sections Top overflow and Routing the top). On the slice
-outline from the synthesized area alone the die would be about 10 um narrower
-and 12 um shorter.
+corner (Runs record, sections Top overflow and Routing the top).
 
 Slice layout
 ------------
@@ -747,8 +798,8 @@ paths to the south slices failed timing at placement.
 Top pins
 --------
 
-Host interfaces sit on the north edge and the network on the south edge, on
-M7 with at least two tracks (128 nm) from pin to pin. Because the lanes end in the
+Host interfaces sit on the north edge and the network on the south edge, on M7
+with at least two tracks (128 nm) from pin to pin. Because the lanes end in the
 spine, each edge's pins take the shortest stretch of the edge, centred on the
 spine, that holds them with one slot in five left free for the M7 straps and
 the pin placer. This is 1,336 × 2 × 0.064 / 0.8 = 214 um of the north edge and
@@ -782,11 +833,23 @@ The slice's grid has M1 and M2 rails at a 0.54 um pitch and M5 straps at a
 5.4 um pitch, which also join the SRAMs' M4 supply bars, and its supply pins
 are on M5. The top routes signals on M2 to M7, so it can cross the slices on
 M6 and M7. Its grid adds M5 straps at a 5.4 um pitch, M6 straps at a 10.8 um
-pitch and M7 straps at a 20 um pitch, and it joins the slices' M5 supply pins
-from M6. The top's supply pins are its M7 straps, fed where they cross an
-assumed NIC M8 grid with a 40 um pitch whose straps alternate between VDD and
-VSS. Static IR drop is limited to 3% per rail. Because the drops of the two
-levels add, the specification's limits give 1% to the slice and 2% to the top (7 mV
+pitch and M7 straps at a 20 um pitch (one VDD and one VSS strap in every
+20 um), and it joins the slices' M5 supply pins from M6. The top's supply pins
+are its M7 straps.
+
+The NIC's M8 grid is assumed to run east to west with a 40 um pitch for each
+net, with VDD straps at y = 10 + 40j um and VSS straps at y = 30 + 40j um. The
+top is fed at every point where an M8 strap crosses an M7 strap of its own
+net. The floorplan writes these 336 feed points, and the top's sign-off reads
+them as its supply sources from a file generated from the floorplan's list
+(``scripts/supply_feeds.py``). With this feed the drop is worst in the south
+margin under the slices, which only M7 reaches from the nearest VSS feed row,
+and at the slices' supply pins. The figures and the grid changes tried are in
+the README, section Targets and results, and the Runs record, section IR drop
+at the integration feed.
+
+Static IR drop is limited to 3% per rail. Because the drops of the two levels
+add, the specification's limits give 1% to the slice and 2% to the top (7 mV
 and 14 mV at the TT supply of 0.7 V). Each macro is taken at 1.5 mW at full
 rate. The SRAM Liberty view charges 1.345 pJ on each clock edge, which is
 2 × 1.345 pJ × 1.0625 GHz = 2.9 mW, so a drop analysis from the Liberty view
@@ -801,7 +864,9 @@ Timing budgets
 ==============
 
 The budgets of the top ports are counted from the mean clock arrival at the
-registers.
+spine's registers. Sign-off sees the slices as macros, and the project's flat
+timing stops the clock at the slices' clock pins while it reads the
+constraints, so both count the budgets from the same reference.
 
 .. list-table::
    :header-rows: 1
@@ -827,9 +892,10 @@ Other outputs drive 5 fF, and every input is driven by a
 ``BUFx2_ASAP7_75t_R``.
 
 Every slice port is registered inside the slice within a few microns of its
-pin. The spine flops at the other end of the slice ports are clock tree leaves
-that are padded to the slice pin arrival plus the slice latency (section Clock
-tree), so both ends of a slice port path are clocked at the same mean arrival.
+pin. The spine's registers, the flops at the other end of the slice ports
+among them, are balanced to the slice pin arrival plus the slice latency
+(section Clock tree), so both ends of a slice port path are clocked at about
+the same mean arrival.
 The period is therefore shared between the levels with no clock offset. The
 top's share holds the spine flop's clock to output, up to 200 um of wire to
 the slice pin and the skew between the two levels, which may reach 100 ps. The
@@ -856,14 +922,21 @@ An input thus arrives 565 ps after the mean arrival, and the slice keeps
 included. An output must reach its pin within 376 ps, and the top keeps 565 ps
 from the pin to the spine flop. Of the top's 565 ps, the 100 ps of skew and the
 30 ps of setup uncertainty leave 435 ps for the spine flop's clock to output
-or setup and the wire, and 200 um of wire takes about 140 ps at the rate of the staging grant loop
-(90 ps for 130 um). In ``shift`` the top gives its scan ports 4 ns outside, and
-2 ns remain for the wire from the top's scan pins to the slice pins.
+or setup and the wire, and 200 um of wire takes about 140 ps at the rate of
+the staging grant loop (90 ps for 130 um). In ``shift`` the top gives its scan
+ports 4 ns outside, and 2 ns remain for the wire from the top's scan pins to
+the slice pins.
 
 With these budgets and estimated wires, placement ended with a worst setup
 slack of +79.8 ps on the slice (run "32 chunks a peer") and +31.95 ps on the
-top (run "margins for the lanes"). Flat timing with extracted parasitics of
-both levels has not been run.
+top (run "margins for the lanes"). The routed figures of sign-off and of flat
+timing across both levels are in the README, section Targets and results.
+
+Sign-off read the top's setup slack about 9 ps worse than the router's timing
+on extracted wires (run "engineering change"), so every setup repair of the
+top (clock tree, global routes, extracted wires and the engineering change)
+aims 15 ps above zero. The slice, which sign-off reads better than the router,
+is repaired to zero.
 
 Verification
 ============
@@ -937,13 +1010,16 @@ figure.
      - Measured by
    * - Flat timing across both levels, extracted parasitics, every mode
      - No setup violation at SS, no hold violation at SS or FF
-     - Flat timing of both levels
+     - Flat timing of both levels, with the top's port budgets counted from
+       the spine's registers as sign-off counts them
    * - Insertion delay and skew
      - At most 600 ps in all, 250 ps to each slice pin, 100 ps of skew
      - Clock check on flat timing
-   * - Utilization and outline
-     - 53% and 2:3 for the slice
-     - Floorplan check
+   * - Slice outline
+     - As derived from the synthesized netlist at 53% and 2:3 (section
+       Outlines), within 2% of 2:3. Placed and routed utilization are
+       reported.
+     - Outline check
    * - SLVT share
      - At most 28% of cells
      - Cell count by threshold voltage
@@ -966,3 +1042,9 @@ figure.
    * - ``bist_cycles``
      - Under 5,000
      - ``bist`` run
+   * - Supply feed points
+     - The top's sign-off reads exactly the floorplan's feed points
+     - Feed check
+   * - Hand-off views
+     - Every view of both levels loads in a fresh session
+     - ``make handoff``
