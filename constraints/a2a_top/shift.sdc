@@ -27,9 +27,32 @@ foreach pin [get_fanout -from [get_ports test_se] -endpoints_only -flat] {
     }
   }
 }
-# The synthesized netlist has no scan flops yet, and then needs no exception
-if {[llength $scan_flop_data] > 0} {
-  set_false_path -to $scan_flop_data
+
+# Sort the D pins by the clock of their flop
+set data_by_clock [dict create]
+foreach data $scan_flop_data {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $data]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      foreach clock [get_property $pin clocks] {
+        dict lappend data_by_clock [get_property $clock name] $data
+      }
+    }
+  }
+}
+
+# Drop the paths within each clock, and bound those from the other clock as in func
+# A path between the clocks that ends at such a D pin is still a crossing, which keeps its
+# one-period bound and drops its hold check, as the crossing constraints do in func. The
+# synthesized netlist has no scan flops yet, and then gets no exception.
+foreach clock [dict keys $data_by_clock] {
+  set pins [dict get $data_by_clock $clock]
+  set_false_path -from [get_clocks $clock] -to $pins
+  foreach other [all_clocks] {
+    if {[get_property $other name] ne $clock} {
+      set_max_delay 941 -ignore_clock_latency -from $other -to $pins
+      set_false_path -hold -from $other -to $pins
+    }
+  }
 }
 
 # Hold the scan enable high, so every chain shifts
