@@ -4,27 +4,27 @@ a2a_slice,bench_cycles_per_kbeat,1234
 a2a_slice,cell_area_um2,6830.85
 a2a_slice,core_area_um2,22287.6
 a2a_slice,die_area_um2,22951
-a2a_slice,excepted_endpoints,0
-a2a_slice,exceptions,6
+a2a_slice,excepted_endpoints,10866
+a2a_slice,exceptions,7
 a2a_slice,hold_slack_ns,0.006017
 a2a_slice,period_ns,0.941
 a2a_slice,power_mw,36.9771
 a2a_slice,setup_slack_ns,0.049462
 a2a_slice,synth_cells,31667
-a2a_slice,timed_endpoints,69006
+a2a_slice,timed_endpoints,58140
 a2a_slice,wire_length_um,338598
 a2a_top,bench_bist_cycles,2594
 a2a_top,bench_cycles_per_kbeat,1234
-a2a_top,cell_area_um2,8207.43
+a2a_top,cell_area_um2,8240.75
 a2a_top,core_area_um2,129936
 a2a_top,die_area_um2,133235
-a2a_top,excepted_endpoints,368
-a2a_top,exceptions,12
-a2a_top,hold_slack_ns,0.002211
+a2a_top,excepted_endpoints,10745
+a2a_top,exceptions,13
+a2a_top,hold_slack_ns,0.004224
 a2a_top,max_delays_ns,0.941
 a2a_top,period_ns,0.941
-a2a_top,power_mw,182.262
-a2a_top,setup_slack_ns,-0.018502
+a2a_top,power_mw,182.46
+a2a_top,setup_slack_ns,0.010842
 a2a_top,synth_cells,31684
-a2a_top,timed_endpoints,73281
-a2a_top,wire_length_um,1.00497e+06
+a2a_top,timed_endpoints,62904
+a2a_top,wire_length_um,1.00949e+06
