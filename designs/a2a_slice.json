@@ -44,7 +44,8 @@
       "+test=credits",
       "+test=rx_errors",
       "+test=backpressure",
-      "+test=apb_regs"
+      "+test=apb_regs",
+      "+test=staging"
     ]
   },
   "spec": "doc/specification.rst",

@@ -378,6 +378,12 @@ the words back in low and high order. A read is issued only against free space
 in the stream's rejoin buffers, so backpressure on a lane never loses returned
 data.
 
+Each write port holds at most four beats that one of its halves has not
+written and at most four chunks whose last beat is not written on both halves.
+The beat limit alone keeps the chunk count within four, so the chunk limit
+only lowers the port's ready earlier in some cycles. The ready of the gather
+lane is not specified cycle by cycle beyond the rules of the Interface.
+
 A read without conflict returns its data four cycles after the request, within
 the limit of five. The beat is offered to the reader in C4.
 
@@ -993,6 +999,11 @@ with ``+test=NAME``.
      - Random backpressure on every output channel and gaps on every input
    * - ``apb_regs``
      - Every register, table load and read-back, and every PSLVERR case
+   * - ``staging``
+     - Every peer sends two full chunks and a one-beat chunk, with gather data
+       bunched by 200 cycles of jitter and backpressure on host writes and
+       transmit, so that all four staging streams run with short chunks, over
+       two operations
 
 Three tests stand outside the sign-off bench. ``tests/unit/stage_xbar`` forces
 bank conflicts and lane backpressure on the staging crossbar.

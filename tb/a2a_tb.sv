@@ -1235,6 +1235,51 @@ module a2a_tb;
     check_counters();
   endtask
 
+  // Short chunks on every staging stream at once
+  task automatic run_staging();
+    int chunks_of [NUM_PEERS];
+    int tail_of [NUM_PEERS];
+    int operations;
+    int long_chunks;
+    int tail_beats;
+
+    settings.gather_latency = 40;
+    settings.gather_jitter = 200;
+    settings.fabric_min = 20;
+    settings.fabric_max = 200;
+    settings.credit_min = 20;
+    settings.credit_max = 100;
+    settings.wr_ready_percent = 70;
+    settings.tx_ready_percent = 80;
+    operations = 2;
+    long_chunks = 2;
+    tail_beats = 1;
+
+    // Take traffic settings from plusargs where given
+    void'($value$plusargs("stage_latency=%d", settings.gather_latency));
+    void'($value$plusargs("stage_jitter=%d", settings.gather_jitter));
+    void'($value$plusargs("stage_fabric=%d", settings.fabric_max));
+    void'($value$plusargs("stage_wr_ready=%d", settings.wr_ready_percent));
+    void'($value$plusargs("stage_tx_ready=%d", settings.tx_ready_percent));
+    void'($value$plusargs("stage_operations=%d", operations));
+    void'($value$plusargs("stage_long=%d", long_chunks));
+    void'($value$plusargs("stage_tail=%d", tail_beats));
+
+    // Every peer sends full chunks and then a chunk of a few beats
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      chunks_of[p] = long_chunks + 1;
+      tail_of[p] = 256 - 16 * tail_beats;
+    end
+    table_layout(9, chunks_of, tail_of);
+    load_table();
+    swap_tables();
+    for (int number = 0; number < operations; number++) begin
+      start_operation(number % 2, 50);
+      wait_operation_done(15000);
+      check_counters();
+    end
+  endtask
+
   task automatic run_apb_regs();
     int chunks_of [NUM_PEERS];
     int tail_of [NUM_PEERS];
@@ -1430,6 +1475,7 @@ module a2a_tb;
       "rx_errors": watchdog_cycles = 80000;
       "backpressure": watchdog_cycles = 70000;
       "apb_regs": watchdog_cycles = 80000;
+      "staging": watchdog_cycles = 60000;
       default: begin
         watchdog_cycles = 1000;
         bench_error($sformatf("no run named %s", test_name));
@@ -1448,6 +1494,7 @@ module a2a_tb;
       "rx_errors": run_rx_errors();
       "backpressure": run_backpressure();
       "apb_regs": run_apb_regs();
+      "staging": run_staging();
       default: ;
     endcase
     wait_cycles(50);
