@@ -841,25 +841,17 @@ The slice's grid has M1 and M2 rails at a 0.54 um pitch and M5 straps at a
 are on M5. The top routes signals on M2 to M7, so it can cross the slices on
 M6 and M7. Its grid adds M5 straps at a 5.4 um pitch, M6 straps at a 10.8 um
 pitch and M7 straps at a 20 um pitch (one VDD and one VSS strap in every
-20 um), and it joins the slices' M5 supply pins from M6. Over the slices and
-the channel between them, three more M7 pairs stand in every 20 um, so that
-a pair stands every 5 um there. The slices draw 148 of the top's 182 mW, and
-the spine and the margins keep the 20 um pitch because their lanes and pins
-need the M7 tracks. The top's supply pins are all its M7 straps.
-
-The rails stop at a macro's halo, so a cell between the halo and the last M5
-strap before it draws its current along the rails alone. The tables are
-therefore placed with their west halo just east of an M5 strap pair, and the
-rows east of them start at the next pair.
+20 um), and it joins the slices' M5 supply pins from M6. The top's supply pins
+are its M7 straps.
 
 The NIC's M8 grid is assumed to run east to west with a 40 um pitch for each
-net, in pairs of a VDD strap at y = 10 + 40j um and a VSS strap at
-y = 14 + 40j um. A pair then crosses the south margin, the channel and the
-north margin, where the top's own cells are placed. The top is fed at every
-point where an M8 strap crosses an M7 strap of its own net. The floorplan
-writes these 1,000 feed points, and the top's sign-off reads them as its
-supply sources from a file generated from the floorplan's list
-(``scripts/supply_feeds.py``). The figures and the grid changes tried are in
+net, with VDD straps at y = 10 + 40j um and VSS straps at y = 30 + 40j um. The
+top is fed at every point where an M8 strap crosses an M7 strap of its own
+net. The floorplan writes these 336 feed points, and the top's sign-off reads
+them as its supply sources from a file generated from the floorplan's list
+(``scripts/supply_feeds.py``). With this feed the drop is worst in the south
+margin under the slices, which only M7 reaches from the nearest VSS feed row,
+and at the slices' supply pins. The figures and the grid changes tried are in
 the README, section Targets and results, and the Runs record, section IR drop
 at the integration feed.
 

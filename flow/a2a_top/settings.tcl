@@ -64,20 +64,7 @@ set m7_width 0.544
 set m7_spacing 0.128
 set m7_pitch 20.0
 set m7_cut_pitch {0.34 0.08}
-# Over the slices and the channel between them, M7 pairs stand every 5 um
-# The slices draw 148 of the top's 182 mW through their M5 pins, and sign-off read its worst drop
-# at them with pairs every 20 um. The spine and the margins keep the 20 um pitch, since their lanes
-# and pins need the M7 tracks: with pairs every 10 um across the whole die, setup after routing
-# missed by 87 ps.
-set slice_m7_pitch 5.0
-
-# Assumed NIC feed
-# M8 straps of each net every 40 um, in VDD and VSS pairs 4 um apart, placed so that a pair
-# crosses the south margin, the middle channel and the north margin, where the top's own cells sit.
-# With the VSS straps halfway between the VDD straps instead, the south margin lay 13 to 29 um
-# from its nearest VSS feed.
 set feed_pitch 40.0
-set feed_offsets {VDD 10.0 VSS 14.0}
 
 # Placement density, also for sizing the spine regions
 set place_density 0.60
