@@ -78,6 +78,26 @@ signoff-feeds-check:
 	  echo "feeds: FAIL $(FEEDS_TOML) differs from the floorplan's feed list, run make signoff-feeds"; exit 1; \
 	fi
 
+# Add the two levels' static IR drops at each slice and hold the sum to 3% a rail
+# The slice's own worst drop is added to the top's drop at each slice instance, both from the last
+# whole sign-off of each level.
+IR_SUM_LIMIT ?= 3
+IR_SUPPLY ?= 0.7
+IR_SUM_INPUTS = $(SIGNOFF_OUT)/a2a_top/ir $(SIGNOFF_OUT)/a2a_slice/report.json
+
+.PHONY: ir-sum ir-sum-negative
+ir-sum:
+	@python3 scripts/ir_sum.py $(IR_SUM_INPUTS) $(IR_SUM_LIMIT) $(IR_SUPPLY)
+
+# Ask for 1% across both levels, which the slice's own drop and the top's cannot meet together
+ir-sum-negative:
+	@mkdir -p build/checks
+	@if python3 scripts/ir_sum.py $(IR_SUM_INPUTS) 1 $(IR_SUPPLY) > build/checks/ir_sum_negative.log 2>&1; then \
+	  echo "ir-sum: negative test FAILED, a 1% limit passed the check"; exit 1; fi
+	@grep -q '^ir-sum: FAIL' build/checks/ir_sum_negative.log \
+	  || { echo "ir-sum: negative test FAILED, the check failed but not on the sum"; exit 1; }
+	@echo "ir-sum: negative test passed, a 1% limit fails the check"
+
 # Rebuild every level to GDS, sign off each level, and run the project's own checks
 # The slice's sign-off runs beside the top's layout, and the project's checks beside the top's
 # sign-off, each side in a log of its own. Each pair fits in the machine's memory, the top's
@@ -109,8 +129,9 @@ signoff:
 	( $(call signoff_steps,checks,$(SIGNOFF_CHECKS)) ) & \
 	$(call signoff_steps,top_signoff,signoff-full-a2a_top); \
 	wait; \
-	for log in slice_layout top_layout slice_signoff feeds top_signoff checks; do \
-	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke)' $(SIGNOFF_LOGS)/$$log.log; \
+	$(call signoff_steps,ir_sum,ir-sum ir-sum-negative); \
+	for log in slice_layout top_layout slice_signoff feeds top_signoff checks ir_sum; do \
+	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke|ir-sum: ([0-9]|pass|FAIL|negative))' $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	failed=$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
 	echo "signoff: took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
