@@ -417,6 +417,13 @@ slack about 9 ps worse than the router in run "engineering change", and the
 top's setup repair aims 15 ps above zero for that reason. The release figures
 of both are in the README, section Targets and results.
 
+The top's IR drop analysis takes each slice as one instance that draws the
+slice's power (37 mW at full rate) through its M5 supply pins, and it places
+that current at nodes on the pins at the slice's centre height rather than
+under the slice's cells. Its drop at the slices therefore depends on the grid
+around that line, and the slice's own analysis, fed over its pins, adds the
+slice's own drop to it (``make ir-sum``).
+
 The following figures in this guide are estimates:
 
 * every SRAM timing figure at SS and FF, for the reason above,
@@ -440,6 +447,10 @@ What is open
 * The top's Liberty views read clock-to-output about 40 ps below flat timing
   (section Hand-off views).
 * The block has no IR figure for your own grid.
+* Under heavy staging contention the slice's receive ready can fall inside a
+  chunk (README, section What is closed and what is open), against the
+  slice-ready rule of the Interface. Until that item is closed, your MAC must
+  accept TREADY falling inside a chunk, as AXI4-Stream allows.
 * No clock figure exists for the ``apb_clk`` tree, since the clock check
   measures ``core_clk`` only.
 * A waiting receive lane takes one beat before its TREADY falls (Interface,

@@ -851,9 +851,11 @@ net. The floorplan writes these 336 feed points, and the top's sign-off reads
 them as its supply sources from a file generated from the floorplan's list
 (``scripts/supply_feeds.py``). With this feed the drop is worst in the south
 margin under the slices, which only M7 reaches from the nearest VSS feed row,
-and at the slices' supply pins. The figures and the grid changes tried are in
-the README, section Targets and results, and the Runs record, section IR drop
-at the integration feed.
+at the slices' supply pins and beside the tables. The figures and the grid
+changes tried are in the README, section Targets and results, and the Runs
+record, sections IR drop at the integration feed and IR drop, third attempt.
+``make ir-sum`` adds the slice's own drop to the top's drop at each slice and
+holds the sum to 3% a rail.
 
 Static IR drop is limited to 3% per rail. Because the drops of the two levels
 add, the specification's limits give 1% to the slice and 2% to the top (7 mV
