@@ -105,7 +105,7 @@ ir-sum-negative:
 SIGNOFF_THREADS ?= 4
 SIGNOFF_THREADS_a2a_slice ?= 4
 SIGNOFF_THREADS_a2a_top ?= 8
-SIGNOFF_CHECKS := unit checks scan-shift reset-x bist-cycles integration-tables-check handoff \
+SIGNOFF_CHECKS := unit checks pnr-check scan-shift reset-x bist-cycles integration-tables-check handoff \
   checks-negative scan-shift-negative reset-x-negative bist-cycles-negative
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 
@@ -131,7 +131,7 @@ signoff:
 	wait; \
 	$(call signoff_steps,ir_sum,ir-sum ir-sum-negative); \
 	for log in slice_layout top_layout slice_signoff feeds top_signoff checks ir_sum; do \
-	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke|ir-sum: ([0-9]|pass|FAIL|negative))' $(SIGNOFF_LOGS)/$$log.log; \
+	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|check: a2a_(slice|top), [0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke|ir-sum: ([0-9]|pass|FAIL|negative))' $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	failed=$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
 	echo "signoff: took $$(( ($$(date +%s) - start) / 60 )) minutes"; \

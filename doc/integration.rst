@@ -190,30 +190,30 @@ Specification, section Resets.
 Power
 =====
 
-The block's supply pins are its VDD and VSS straps on M7, 0.544 um wide, with
-one pair every 20 um across the whole die. The block routes on every layer up
-to M7, so only M8 and above may cross it. The static IR drop inside the block
-is limited to 3% per rail, 2% in the top and 1% in the slices (Specification,
-section Power).
+The block's supply pins are its VDD and VSS straps on M7, 0.544 um wide. A
+pair stands every 20 um across the whole die, with the VSS straps at
+x = 11.080 + 20k um and the VDD straps at x = 11.752 + 20k um (k = 0 to 15),
+each running the full height. Over the slices and the channel between them,
+from y = 17.28 to 397.44 um, seven more pairs stand between these, shifted
+east by 2.5 to 17.5 um in steps of 2.5 um, wherever they lie over a slice, at
+least 1.08 um inside its outline and 15 um from its edge that faces the spine.
+That adds 72 straps of each net. The block routes on every layer up to M7, so
+only M8 and above may cross it. The static IR drop inside the block is limited
+to 3% per rail, 2% in the top and 1% in the slices (Specification, section
+Power).
 
-The floorplan takes your M8 straps to run east to west, one every 20 um and
-alternating between the nets, so that each net has a strap every 40 um. The
-VDD straps lie at y = 10 + 40j um (j = 0 to 10) and the VSS straps at
-y = 30 + 40j um (j = 0 to 9). The 16 VDD straps on M7 sit at
-x = 11.752 + 20k um and the 16 VSS straps at x = 11.080 + 20k um (k = 0 to
-15), each running the full height of the die. The block is fed at every point
+The floorplan takes your M8 straps to run east to west in pairs, a VDD strap
+at y = 10 + 40j um and a VSS strap at y = 14 + 40j um (j = 0 to 10), so that
+each net has a strap every 40 um and a pair crosses the south margin, the
+channel between the slices and the north margin. You must place the block so
+that your M8 straps lie at these positions. The block is fed at every point
 where an M8 strap meets an M7 strap of its own net. The supply feed points
-file therefore holds 176 VDD points and 160 VSS points, 336 in all, each given
-by net, layer and x and y in um. The floorplan writes this file, and the top's
+file therefore holds 824 VDD points and 824 VSS points, each given by net,
+layer and x and y in um. The floorplan writes this file, and the top's
 sign-off reads the same points as its supply sources, so the block's IR drop
 is analysed with your M8 grid as assumed here. If your grid differs in pitch,
 offset or direction, the block's IR drop must be analysed again with your own
 feed points.
-
-With this feed the top's drop exceeds its 2% limit, worst in the south margin
-under the slices and at the slices' supply pins. The README gives the figure in
-its targets table. Until the grid is strengthened, you should feed the block
-from a denser M8 grid or analyse its drop with your own grid.
 
 Pins
 ====

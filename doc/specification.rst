@@ -789,18 +789,22 @@ Spine layout
 ------------
 
 The spine is 60.48 um wide. Its mid-line carries the north-south lane
-crossings (about 1,400 nets) and the clock centre, so the floorplan keeps
-units out of the middle with two placement regions. The north region holds the
-two table SRAMs, stacked on the centre line at the north end and facing west,
-with the CSRs and the BIST controller. The south region holds the receive
-steering. Each region is at least a quarter of the die tall (102.6 um), and
-taller where its registers and their logic need more room at the placement
-density. The lane registers are left free to sit in the margins under their
-pins.
+crossings (about 1,400 nets) and the clock centre. The two table SRAMs are
+stacked on the centre line at the north end and face west. The placer places
+every other cell of the spine from its connections, and the lane registers
+sit in the margins under their pins.
 
-The walker is not in the north region but is left free in the spine. It serves
-the control pins of all four slices, and when it was held at the north end its
-paths to the south slices failed timing at placement.
+The spine has no placement regions. The placer keeps every cell that is not a
+member of a region out of it, so regions that anchored the receive steering in
+the south quarter and the CSRs and BIST controller in the north quarter left
+those quarters at 1% and 6% utilization and pushed the rest of the spine's
+logic into the margins beside the spine, at 68% to 85%. Without them the top's
+global routing puts 2.5% of the die above capacity instead of 3.4%, and the top
+routes with more setup slack (Runs record, section IR drop, fourth attempt).
+
+The walker is not held at the north end. It serves the control pins of all four
+slices, and when it was held there its paths to the south slices failed timing
+at placement.
 
 Top pins
 --------
@@ -841,19 +845,28 @@ The slice's grid has M1 and M2 rails at a 0.54 um pitch and M5 straps at a
 are on M5. The top routes signals on M2 to M7, so it can cross the slices on
 M6 and M7. Its grid adds M5 straps at a 5.4 um pitch, M6 straps at a 10.8 um
 pitch and M7 straps at a 20 um pitch (one VDD and one VSS strap in every
-20 um), and it joins the slices' M5 supply pins from M6. The top's supply pins
-are its M7 straps.
+20 um), and it joins the slices' M5 supply pins from M6. Over the slices and
+the channel between them, seven more M7 pairs stand in every 20 um, so that a
+pair stands every 2.5 um there, except within 15 um of the slices' pin edges,
+where the top's nets reach the slice pins. The slices draw 148 of the top's
+182 mW, and the spine and the margins keep the 20 um pitch because their lanes
+and pins need the M7 tracks. The top's supply pins are all its M7 straps.
+
+The rails stop at a macro's halo, so a cell between the halo and the last M5
+strap before it draws its current along the rails alone. The tables are
+therefore placed with their west halo just east of an M5 strap pair, and the
+rows east of them start at the next pair.
 
 The NIC's M8 grid is assumed to run east to west with a 40 um pitch for each
-net, with VDD straps at y = 10 + 40j um and VSS straps at y = 30 + 40j um. The
-top is fed at every point where an M8 strap crosses an M7 strap of its own
-net. The floorplan writes these 336 feed points, and the top's sign-off reads
-them as its supply sources from a file generated from the floorplan's list
-(``scripts/supply_feeds.py``). With this feed the drop is worst in the south
-margin under the slices, which only M7 reaches from the nearest VSS feed row,
-at the slices' supply pins and beside the tables. The figures and the grid
-changes tried are in the README, section Targets and results, and the Runs
-record, sections IR drop at the integration feed and IR drop, third attempt.
+net, in pairs of a VDD strap at y = 10 + 40j um and a VSS strap at
+y = 14 + 40j um. A pair then crosses the south margin, the channel and the
+north margin, where the top's own cells are placed. The top is fed at every
+point where an M8 strap crosses an M7 strap of its own net. The floorplan
+writes these 1,648 feed points, and the top's sign-off reads them as its
+supply sources from a file generated from the floorplan's list
+(``scripts/supply_feeds.py``). The figures and the grid changes tried are in
+the README, section Targets and results, and the Runs record, sections IR drop
+at the integration feed, IR drop, third attempt and IR drop, fourth attempt.
 ``make ir-sum`` adds the slice's own drop to the top's drop at each slice and
 holds the sum to 3% a rail.
 

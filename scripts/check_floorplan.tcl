@@ -290,7 +290,7 @@ if {[catch {
     }
     set spine [expr {$spine_right - $spine_left}]
     set channel [expr {$north_bottom - $south_top}]
-    check spine_width [expr {abs($spine - 50.0) < 5.0}] [format "%.2f um" $spine]
+    check spine_width [expr {abs($spine - $spine_width) < 0.01}] [format "%.2f um, expected %.2f" $spine $spine_width]
     set soft 0
     foreach blockage [$block getBlockages] {
       if {[$blockage isSoft]} {
@@ -313,21 +313,28 @@ if {[catch {
     }
     check east_margin [expr {$east_rows == 0}] "$east_rows rows reach into the east margin"
 
-    # Check the spine regions and the tables
+    # Check that no placement region fences the spine
+    # The placer keeps every cell outside a group out of its region, which once left a quarter
+    # of the spine at 1% utilization and the margins beside it at up to 85%.
     set regions [lmap region [$block getRegions] {$region getName}]
-    check regions [expr {"spine_north" in $regions && "spine_south" in $regions}] "regions $regions"
+    check regions [expr {[llength $regions] == 0}] "[llength $regions] placement regions ($regions)"
     set tables 0
     set table_ok 1
+    set table_top 0.0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $sram_master} {
         incr tables
         lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
-        if {$y1 < $die_y2 * 0.75 - 5 || $x1 < $spine_left || $x2 > $spine_right || [$inst getOrient] ne "R0"} {
+        set table_top [expr {max($table_top, $y2)}]
+        if {$y1 < $die_y2 * 0.7 || $x1 < $spine_left || $x2 > $spine_right || [$inst getOrient] ne "R0"} {
           set table_ok 0
         }
       }
     }
-    check tables [expr {$table_ok && $tables == 2}] "$tables table SRAMs in the spine's north quarter, facing west (R0)"
+    set table_ok [expr {$table_ok && $die_y2 - $north_margin - $table_top < 2.16}]
+    check tables [expr {$table_ok && $tables == 2}] \
+      [format "%d table SRAMs in the spine's north end, facing west (R0), the upper one %.2f um below the north margin" \
+        $tables [expr {$die_y2 - $north_margin - $table_top}]]
 
     # Check the pin sides
     set misplaced {}

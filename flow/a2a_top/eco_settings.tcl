@@ -4,6 +4,7 @@
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Cells to move after the shift pass, with the sites to move them by
-# The fourth top sign-off found V0.M1.AUX.3 at (135.94, 112.72) um, where the router laid an M1
-# stub over the M1 pin of _48580_ beside its V0.
-set marker_moves {_48580_ 2}
+# A move answers a sign-off marker of one layout and is cleared with the next floorplan. The
+# release 1.0 layout moved _48580_ by 2 sites, where the router had laid an M1 stub over its M1
+# pin beside its V0 (V0.M1.AUX.3).
+set marker_moves {}

@@ -58,6 +58,17 @@ set sram [$db findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set x [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / 0.054) * 0.054}]
+
+# Start the tables' west halo just past an M5 strap pair
+# The rails stop at a macro's halo, and cells between the halo and the last M5 strap before it
+# draw their current along the rails alone. The first layouts read their worst drop there, at the
+# clock buffers west of the tables, 5.3 um of rail from the nearest strap.
+set core_x 1.08
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+set pair [expr {round(($x - $sram_halo - $core_x - $m5_pitch / 2 - $pair_width) / $m5_pitch)}]
+set pair_east [expr {$core_x + $m5_pitch / 2 - $m5_width / 2 + $pair * $m5_pitch + $pair_width}]
+set x [expr {ceil(($pair_east + 0.054 + $sram_halo) / 0.054 - 1e-6) * 0.054}]
+set table_x $x
 set y [expr {$die_height - $north_margin - $sram_height}]
 foreach name [lsort -dictionary $table_names] {
   set y [expr {floor($y / 2.16) * 2.16}]
@@ -91,6 +102,36 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut_rows rows cut back to the east margin"
 
+# Start the rows east of the tables at the next M5 strap pair
+# Rails that stopped at the tables' east halo would reach no M5 strap before the next pair.
+set table_east [expr {$table_x + $sram_width + $sram_halo}]
+set pair [expr {ceil(($table_east - $core_x - $m5_pitch / 2 + $m5_width / 2) / $m5_pitch)}]
+set pair_west [expr {$core_x + $m5_pitch / 2 - $m5_width / 2 + $pair * $m5_pitch}]
+set table_south [expr {$tables_bottom - $sram_halo}]
+set table_north [expr {$die_height - $north_margin + $sram_halo}]
+set split_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $table_south * $dbu || [$box yMin] >= $table_north * $dbu} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_y [$box yMin]
+  set east_start [expr {$row_left + int(ceil(($pair_west * $dbu - $row_left) / double($site_width))) * $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_left $row_y $orient HORIZONTAL \
+    [expr {int(($table_x - $sram_halo) * $dbu - $row_left) / $site_width}] $site_width
+  odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL \
+    [expr {($row_right - $east_start) / $site_width}] $site_width
+  incr split_rows
+}
+puts [format "floorplan: tables at x %.3f, %d rows start east of them at %.3f" $table_x $split_rows $pair_west]
+
 # Cut rows around the macros and add taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
@@ -106,60 +147,6 @@ foreach box [list \
   "$spine_right $channel_bottom [expr {$die_width - $side_margin}] [expr {$channel_bottom + $slice_channel}]"] {
   create_blockage -region $box -soft
 }
-
-# Keep the spine units at the ends of the spine
-# Synthesis keeps the unit's name on registers only, so the registers anchor each unit and its
-# logic follows them. Each region spans at least a quarter of the die, and more where the unit's
-# registers and their logic need it at the placement density.
-proc unit_registers {patterns} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set dbu [$block getDbUnitsPerMicron]
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-      continue
-    }
-    set inst_name [$inst getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        lappend members $inst
-        set master [$inst getMaster]
-        if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
-          set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-        }
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        break
-      }
-    }
-  }
-  return [list $members $area]
-}
-
-proc spine_region {name box members} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box x1 y1 x2 y2
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "floorplan: region %s from %.1f to %.1f um holds %d registers" $name $y1 $y2 [llength $members]]
-}
-
-set quarter [expr {$die_height / 4}]
-lassign [unit_registers $north_units] members area
-set table_rows [expr {$die_height - $north_margin - $tables_bottom}]
-set height [expr {max($quarter, $table_rows + (1 + $logic_per_register) * $area / $place_density / $spine_width)}]
-spine_region spine_north "$spine_left [expr {$die_height - $height}] $spine_right [expr {$die_height - 1.08}]" $members
-lassign [unit_registers $south_units] members area
-set height [expr {max($quarter, (1 + $logic_per_register) * $area / $place_density / $spine_width)}]
-spine_region spine_south "$spine_left 1.08 $spine_right $height" $members
 
 # Connect the supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -195,26 +182,136 @@ define_pdn_grid -name tables -voltage_domains CORE -macro -cells $sram_master \
 add_pdn_connect -grid tables -layers {M4 M5}
 pdngen
 
+# Check the M5 strap pairs beside the tables
+# Each net needs a strap between the west halo and 0.6 um before it, and one where the rows east
+# of the tables start, or the rails there are fed from the next pair only.
+set west_halo [expr {$table_x - $sram_halo}]
+foreach net_name {VDD VSS} {
+  set west_strap 0
+  set east_strap 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$wire yMin] > $table_south * $dbu || [$wire yMax] < $table_north * $dbu} {
+        continue
+      }
+      set left [expr {double([$wire xMin]) / $dbu}]
+      set right [expr {double([$wire xMax]) / $dbu}]
+      if {$right <= $west_halo && $left >= $west_halo - 0.6} {
+        set west_strap 1
+      }
+      if {$left >= $pair_west - 1e-3 && $right <= $pair_west + $pair_width + 1e-3} {
+        set east_strap 1
+      }
+    }
+  }
+  if {!$west_strap || !$east_strap} {
+    error "floorplan: no $net_name M5 strap beside the tables (west $west_strap, east $east_strap)"
+  }
+}
+puts "floorplan: M5 strap pairs beside the tables"
+
+# Add M7 pairs over the slices and the channel between them
+# Each new strap copies a core strap of its net, shifted east, and takes the core grid's M6 to M7
+# via at each M6 strap of its net that it crosses. It joins the net's supply pin, so that the NIC's
+# M8 straps meet it too.
+set slice_columns {}
+foreach {name place} $slice_places {
+  set box [[$block findInst $name] getBBox]
+  dict set slice_columns [$box xMin] [$box xMax]
+}
+set span_bottom [expr {round($south_margin * $dbu)}]
+set span_top [expr {round(($south_margin + 2 * $slice_height + $slice_channel) * $dbu)}]
+set halo [expr {round($slice_halo * $dbu)}]
+set die_center [expr {round($die_width / 2 * $dbu)}]
+set pin_clearance [expr {round($slice_m7_pin_clearance * $dbu)}]
+set m7 [[$db getTech] findLayer M7]
+set added_straps 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+  set straps {}
+  set m6_straps {}
+  set via NULL
+  foreach wire [$swire getWires] {
+    if {[$wire isVia]} {
+      if {$via eq "NULL" && [$wire getBlockVia] ne "NULL" && [string match via6_7* [[$wire getBlockVia] getName]]} {
+        set via [$wire getBlockVia]
+      }
+      continue
+    }
+    switch [[$wire getTechLayer] getName] {
+      M7 { lappend straps [list [$wire xMin] [$wire xMax]] }
+      M6 { lappend m6_straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] }
+    }
+  }
+  if {$via eq "NULL" || [llength $straps] == 0} {
+    error "floorplan: no M7 straps or M6 to M7 via on $net_name"
+  }
+  set shifts [expr {round($m7_pitch / $slice_m7_pitch)}]
+  foreach strap $straps {
+    lassign $strap left right
+    for {set shift 1} {$shift < $shifts} {incr shift} {
+      set offset [expr {round($shift * $slice_m7_pitch * $dbu)}]
+      set new_left [expr {$left + $offset}]
+      set new_right [expr {$right + $offset}]
+      set inside 0
+      dict for {slice_left slice_right} $slice_columns {
+        set west_clear [expr {$slice_left + $halo}]
+        set east_clear [expr {$slice_right - $halo}]
+        if {$slice_right < $die_center} {
+          set east_clear [expr {$slice_right - $pin_clearance}]
+        } else {
+          set west_clear [expr {$slice_left + $pin_clearance}]
+        }
+        if {$new_left >= $west_clear && $new_right <= $east_clear} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      odb::dbSBox_create $swire $m7 $new_left $span_bottom $new_right $span_top STRIPE
+      odb::dbBox_create $pin $m7 $new_left $span_bottom $new_right $span_top
+      incr added_straps
+      set x [expr {($new_left + $new_right) / 2}]
+      foreach m6_strap $m6_straps {
+        lassign $m6_strap m6_left m6_bottom m6_right m6_top
+        if {$m6_left <= $new_left && $m6_right >= $new_right && $m6_bottom >= $span_bottom && $m6_top <= $span_top} {
+          odb::dbSBox_create $swire $via $x [expr {($m6_bottom + $m6_top) / 2}] STRIPE
+        }
+      }
+    }
+  }
+}
+puts "floorplan: $added_straps M7 straps added over the slices"
+
 # List the feed points where the M7 straps meet the assumed M8 straps
-# The M8 straps are taken to alternate between VDD and VSS, each net at the feed pitch.
 set lines [list "# Generated by the top floorplan ([file tail [info script]]); do not edit." \
   "# net, layer, x and y in um of each point where an M8 strap at a $feed_pitch um pitch meets an M7 strap"]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set offset [expr {$net_name eq "VDD" ? $feed_pitch / 4 : 3 * $feed_pitch / 4}]
-  set columns {}
+  set offset [dict get $feed_offsets $net_name]
+  set points {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
         continue
       }
-      dict set columns [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] 1
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      set half_width [expr {([$wire xMax] - [$wire xMin]) / 2.0 / $dbu}]
+      for {set y $offset} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
+        if {($y - $half_width) * $dbu >= [$wire yMin] && ($y + $half_width) * $dbu <= [$wire yMax]} {
+          lappend points [list $x $y]
+        }
+      }
     }
   }
-  foreach x [lsort -real [dict keys $columns]] {
-    for {set y $offset} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
-      lappend lines [format "%s M7 %.3f %.3f" $net_name $x $y]
-    }
+  foreach point [lsort -real -index 0 [lsort -real -index 1 $points]] {
+    lappend lines [format "%s M7 %.3f %.3f" $net_name {*}$point]
   }
 }
 set file [open $results_dir/supply_feeds.txt w]

@@ -28,16 +28,6 @@ set sram_halo 1.08
 # under the taller north margin
 set sram_gap 2.16
 
-# Spine regions
-# The north end holds the tables with their collars, the CSRs and the BIST controller, and the
-# south end the receive steering, so that the mid-line stays free for the lane crossings and the
-# clock centre. The lane registers are left free to sit in the margins under their pins. The
-# walker is left free too, because it serves the control pins of all four slices: held at the
-# north end, its paths to the south slices missed by up to 380 ps at placement.
-set north_units {u_spine.u_table_store.* u_spine.u_csr.* u_spine.u_mbist_ctrl.*}
-set south_units {u_spine.u_lane_pipes.u_rx_steer.*}
-set logic_per_register 0.5
-
 # Pins
 set pin_sides {
   top    {host_*}
@@ -64,9 +54,26 @@ set m7_width 0.544
 set m7_spacing 0.128
 set m7_pitch 20.0
 set m7_cut_pitch {0.34 0.08}
-set feed_pitch 40.0
+# Over the slices and the channel between them, M7 pairs stand every 2.5 um
+# The slices draw 148 of the top's 182 mW through their M5 pins, and sign-off read its worst drop
+# at them with pairs every 20 um. The spine and the margins keep the 20 um pitch, since their lanes
+# and pins need the M7 tracks: with pairs every 10 um across the whole die, setup after routing
+# missed by 87 ps.
+set slice_m7_pitch 2.5
+# Keep the added pairs 15 um clear of the slices' pin edge
+# The top's nets fan out on M7 over the slice beside its pins. In a global routing test with pairs
+# every 5 um, pairs up to the pin edge put 4.0% of the die above capacity against 3.6% with it.
+set slice_m7_pin_clearance 15.0
 
-# Placement density, also for sizing the spine regions
+# Assumed NIC feed
+# M8 straps of each net every 40 um, in VDD and VSS pairs 4 um apart, placed so that a pair
+# crosses the south margin, the middle channel and the north margin, where the top's own cells sit.
+# With the VSS straps halfway between the VDD straps instead, the south margin lay 13 to 29 um
+# from its nearest VSS feed.
+set feed_pitch 40.0
+set feed_offsets {VDD 10.0 VSS 14.0}
+
+# Placement density
 set place_density 0.60
 
 # Scan
