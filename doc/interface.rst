@@ -390,8 +390,13 @@ s, the ready stays 1. Once the lane has taken three beats of one chunk at three
 edges in a row, ``net_rx_slice_ready[s]`` is 1 at the third of them, so the next
 chunk for slice s can start right after the TLAST of a chunk that streams. Chunks
 of one or two beats carry no such promise, since each chunk's first beats wait
-for its window check. A reset and
-BIST hold every ready low.
+for its window check. A chunk of one beat is an exception. Its lane can take it
+whole before the spine reads its slice, and the chunk then waits in the engine
+until slice s is free. If you start the next chunk for slice s on another lane
+meanwhile, the spine can serve that chunk first, and ``net_rx_slice_ready[s]``
+can then stay 0 until its TLAST, however it streams. The promise holds for a
+chunk that starts after every lane that ended a one-beat chunk for slice s has
+taken another beat. A reset and BIST hold every ready low.
 
 Credit messages leave on ``net_crout`` when a window base moves, and at every
 operation start as a grant of ``CHUNKS_PER_PEER`` credits to every peer.

@@ -90,14 +90,16 @@ module a2a_port_checker (
   // Slice ready inside a chunk. A lane that takes three beats of one chunk at three edges in a row
   // has handed the first of them to its slice, so the slice's ready must be 1 at the third, unless
   // another lane carries a chunk for the same slice. Such a lane keeps the slice shared until both
-  // chunks end. A run starts again at each chunk, since every chunk's first beats wait for its
-  // window check.
+  // chunks end. A lane that took a one-beat chunk counts as on the slice until it takes another beat,
+  // because that chunk can wait in the engine behind a later one. A run starts again at each chunk,
+  // since every chunk's first beats wait for its window check.
   localparam int READY_RUN = 3;
   localparam int SHARED_QUIET = 8;
   int         ready_run;
   int         rx_run [4];
   int         rx_run_slice [4][READY_RUN];
   bit [3:0]   rx_shared;
+  bit [3:0]   rx_single [4];
   int         rx_quiet [4];
   int         exempt_edges;
 
@@ -156,6 +158,7 @@ module a2a_port_checker (
       rx_waited[s] = '0;
       rx_run[s] = 0;
       rx_quiet[s] = 0;
+      rx_single[s] = '0;
     end
     rx_shared = '0;
     exempt_edges = 0;
@@ -292,6 +295,7 @@ module a2a_port_checker (
         rx_last_lane[s] = -1;
         rx_waited[s] = '0;
         rx_open[s] = '0;
+        rx_single[s] = '0;
       end
     end
     hold_slack = (corrupt == "lane_hold") ? 0 : HOLD_SLACK;
@@ -308,6 +312,15 @@ module a2a_port_checker (
                                     lane, rx_beats[lane], s, other));
             end
           end
+        end
+        // Count a lane that took a one-beat chunk as on its slice until the lane takes another beat.
+        // The lane can take such a chunk whole before the spine steers it, and the spine can then serve
+        // a later chunk for the same slice on another lane first.
+        for (int other = 0; other < 4; other++) begin
+          rx_single[other][lane] = 0;
+        end
+        if (rx_beats[lane] == 0 && net_rx_tlast[lane] === 1'b1) begin
+          rx_single[s][lane] = 1;
         end
         rx_open[s][lane] = 1;
         rx_beats[lane]++;
@@ -333,7 +346,7 @@ module a2a_port_checker (
     exempt_edges = exempt_now ? 0 : exempt_edges + 1;
     for (int s = 0; s < 4; s++) begin
       bit [3:0] lanes;
-      lanes = rx_open[s] | rx_offered(s);
+      lanes = rx_open[s] | rx_offered(s) | rx_single[s];
       if (lanes != 0 && (lanes & (lanes - 4'd1)) != 0) begin
         rx_shared[s] = 1;
       end else if (rx_open[s] == 0) begin

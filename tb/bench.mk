@@ -37,9 +37,10 @@ bench-filelist:
 	@rm -f $(BENCH_DIR)/files.f.new
 
 # Build the bench as the sign-off does, with the clock gate cell model
+# Force 1 ps precision, since the cell model's 10 ps timescale rounds the 0.941 ns clock to 0.94 ns.
 bench-build: bench-filelist
 	@echo "bench: building in $(BENCH_DIR)/verilator"
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) --top-module a2a_tb \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) --top-module a2a_tb \
 	  -Mdir $(BENCH_DIR)/verilator -o a2a_tb -f $(BENCH_DIR)/files.f -v $(BENCH_CELLS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
