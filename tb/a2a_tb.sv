@@ -1242,6 +1242,8 @@ module a2a_tb;
     int operations;
     int long_chunks;
     int tail_beats;
+    int mix_seed;
+    int mix_operations;
 
     settings.gather_latency = 40;
     settings.gather_jitter = 200;
@@ -1254,6 +1256,8 @@ module a2a_tb;
     operations = 2;
     long_chunks = 2;
     tail_beats = 1;
+    mix_seed = 1034;
+    mix_operations = 2;
 
     // Take traffic settings from plusargs where given
     void'($value$plusargs("stage_latency=%d", settings.gather_latency));
@@ -1277,6 +1281,33 @@ module a2a_tb;
       start_operation(number % 2, 50);
       wait_operation_done(15000);
       check_counters();
+    end
+
+    // Run a second mix of three full chunks and a half chunk a peer from its own seed
+    // Keep the seed. It was picked by a search because its second operation ends with the scatter
+    // read's two halves apart in a way that a wrong half-lead count turns into a hang.
+    void'($value$plusargs("stage_mix_seed=%d", mix_seed));
+    void'($value$plusargs("stage_mix_operations=%d", mix_operations));
+    if (mix_operations > 0) begin
+      $display("[tb] cycle %0d: second mix, seed %0d", cycle, mix_seed);
+      rng = new(mix_seed);
+      settings.gather_latency = 126;
+      settings.gather_jitter = 251;
+      settings.fabric_max = 702;
+      settings.wr_ready_percent = 87;
+      settings.tx_ready_percent = 43;
+      for (int p = 0; p < NUM_PEERS; p++) begin
+        chunks_of[p] = 4;
+        tail_of[p] = 128;
+      end
+      table_layout(9, chunks_of, tail_of);
+      load_table();
+      swap_tables();
+      for (int number = operations; number < operations + mix_operations; number++) begin
+        start_operation(number % 2, 50);
+        wait_operation_done(15000);
+        check_counters();
+      end
     end
   endtask
 
