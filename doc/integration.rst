@@ -440,17 +440,15 @@ layout that the README names.
 What is open
 ============
 
-* ``a2a_slice`` is signed off. ``a2a_top`` passes every sign-off check but
-  static IR drop, which exceeds the top's 2% with the M8 feed assumed in
-  section Power, so the block is not signed off. The README lists every open
-  item with its figure.
+* Both levels are signed off with the M8 feed assumed in section Power. The
+  README gives each figure and the run that made it.
 * The top's Liberty views read clock-to-output about 40 ps below flat timing
   (section Hand-off views).
 * The block has no IR figure for your own grid.
-* Under heavy staging contention the slice's receive ready can fall inside a
-  chunk (README, section What is closed and what is open), against the
-  slice-ready rule of the Interface. Until that item is closed, your MAC must
-  accept TREADY falling inside a chunk, as AXI4-Stream allows.
+* The slice-ready promise has the one-beat exception that the Interface,
+  section Network side, states. If your MAC starts a chunk for a slice on
+  another lane while a lane's one-beat chunk for that slice may still wait,
+  it must accept TREADY falling inside that chunk, as AXI4-Stream allows.
 * No clock figure exists for the ``apb_clk`` tree, since the clock check
   measures ``core_clk`` only.
 * A waiting receive lane takes one beat before its TREADY falls (Interface,
