@@ -25,7 +25,7 @@ LEVELS := a2a_slice a2a_top
 
 help:
 	@echo "tests:    make ci (what CI runs), unit, bench, bench-sim, bench-negative, bist-fault, model"
-	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow, handoff, integration-tables"
+	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow, handoff, handoff-negative, integration-tables"
 	@echo "sign-off: make signoff (everything), signoff-ci, early, checks, scan-shift, reset-x, bist-cycles"
 
 # Unit and project tests
@@ -106,7 +106,7 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_THREADS_a2a_slice ?= 4
 SIGNOFF_THREADS_a2a_top ?= 8
 SIGNOFF_CHECKS := unit checks pnr-check scan-shift reset-x bist-cycles integration-tables-check handoff \
-  checks-negative scan-shift-negative reset-x-negative bist-cycles-negative
+  checks-negative scan-shift-negative reset-x-negative bist-cycles-negative handoff-negative
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 
 # Run make targets in turn into a log, and list the failed ones in a file: $(call signoff_steps,NAME,TARGETS)
@@ -131,7 +131,7 @@ signoff:
 	wait; \
 	$(call signoff_steps,ir_sum,ir-sum ir-sum-negative); \
 	for log in slice_layout top_layout slice_signoff feeds top_signoff checks ir_sum; do \
-	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|check: a2a_(slice|top), [0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: [0-9]|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke|ir-sum: ([0-9]|pass|FAIL|negative))' $(SIGNOFF_LOGS)/$$log.log; \
+	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|check: a2a_(slice|top), [0-9]|scan-shift-|reset-x|bist-cycles|feeds:|handoff: ([0-9]|PASS the nominal|FAIL the)|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke|ir-sum: ([0-9]|pass|FAIL|negative))' $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	failed=$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
 	echo "signoff: took $$(( ($$(date +%s) - start) / 60 )) minutes"; \

@@ -536,7 +536,8 @@ Modes
      - 0
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, with a 5%
-OCV derate. Every path that crosses between the two clocks carries a
+OCV derate. The slice's Liberty views already carry that derate on their arcs,
+so the top's constraints leave the slice's cell out of their own. Every path that crosses between the two clocks carries a
 ``set_max_delay`` of one core clock period (941 ps) with a written reason.
 
 Clock tree
@@ -1073,5 +1074,6 @@ figure.
      - The top's sign-off reads exactly the floorplan's feed points
      - Feed check
    * - Hand-off views
-     - Every view of both levels loads in a fresh session
+     - Every view of both levels loads in a fresh session, and every Liberty
+       arc at SS and FF is 0 to 3 ps pessimistic against flat timing
      - ``make handoff``

@@ -115,7 +115,8 @@ $(PNR_DIR)/%/5_final.odb: $(PNR_DIR)/%/5_final.sha256
 	@grep -E '^(final|gds):' $(PNR_DIR)/$*/5_final.log
 
 # Abstract and timing views, one corner a run
-# The slow run also writes the abstract.
+# The slow run also writes the abstract. The top's views are written from the slice's nominal
+# views, since the writer leaves the delay arcs nominal and the derates are put on afterwards.
 view_corner_ss = slow
 view_corner_tt = typical
 view_corner_ff = fast
@@ -124,7 +125,7 @@ $$(VIEWS_DIR)/$(1)/$(1)_%.lib: $$(PNR_DIR)/$(1)/views.sha256
 	@mkdir -p $$(@D)
 	@echo "pnr: $(1) $$(view_corner_$$*) view, log in $$(@D)/views_$$*.log"
 	@$$(call backend_environment,$(1)) CORNERS="$$(view_corner_$$*)" \
-	  $$(if $$(filter a2a_top,$(1)),BLOCK_VIEWS="$$(view_corner_$$*) $$(CURDIR)/$$(VIEWS_DIR)/a2a_slice/a2a_slice_$$*.lib") \
+	  $$(if $$(filter a2a_top,$(1)),BLOCK_VIEWS="$$(view_corner_$$*) $$(CURDIR)/$$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_$$*.lib") \
 	  $$(if $$(filter ss,$$*),ABSTRACT_LEF=$$(CURDIR)/$$(PNR_DIR)/$(1)/$(1).lef) \
 	  $$(PNR) -exit flow/common/views.tcl > $$(@D)/views_$$*.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(@D)/views_$$*.log; exit 1; }

@@ -11,6 +11,8 @@ PNR_THREADS := 8
 # The slice's hand-off views, which the top reads
 VIEWS_DIR ?= build/views
 SLICE_VIEWS = $(foreach process,ss tt ff,$(VIEWS_DIR)/a2a_slice/a2a_slice_$(process).lib)
+# Copies without derates, which the top reads when it writes its own views
+SLICE_NOMINAL_VIEWS = $(foreach process,ss tt ff,$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_$(process).lib)
 SLICE_LEF = $(PNR_DIR)/a2a_slice/a2a_slice.lef
 SLICE_GDS = $(PNR_DIR)/a2a_slice/5_final.gds
 PNR_LEVELS = a2a_slice a2a_top

@@ -19,24 +19,29 @@ HANDOFF_EMPTY_CELLS = fakeram_256x64
 HANDOFF_READER ?= $(PNR)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
-# The worst port of each group is compared, four inputs and four outputs
-HANDOFF_COMPARE_GROUPS ?= input host_* input net_* input apb_p* input test_si* \
-  output host_* output net_* output apb_p* output test_so*
+# Limits of a view against flat timing, in ps
+# A view must never be optimistic. Its arcs carry a margin of 0.5 ps, and the linear interpolation
+# of its tables in clock slew and load adds up to 1.5 ps of pessimism, so 3 ps leaves headroom.
+HANDOFF_OPTIMISM_LIMIT ?= 0
+HANDOFF_PESSIMISM_LIMIT ?= 3
+HANDOFF_COMPARE_PROCESSES = ss ff
 
 # Files of the hand-off
 handoff_level_files = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v _power.v .spef \
   $(foreach process,$(HANDOFF_PROCESSES),_$(process).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level)))
 HANDOFF_COMPARE = $(HANDOFF_DIR)/port_compare.txt
+HANDOFF_COMPARE_PARTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach process,$(HANDOFF_COMPARE_PROCESSES),\
+  $(HANDOFF_WORK)/compare_$(level)_$(process).txt))
 # The make file that included this one, for the runs of each step
 HANDOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # Final databases and views that the hand-off copies or reads
 # They are hashed, never made: a prerequisite on them would let their own rules rebuild a stage.
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(PNR_DIR)/$(level)/,5_final.odb 5_final.gds 5_final.spef $(level).lef)) \
-  $(SLICE_VIEWS) $(PNR_SDC_FILES_a2a_slice) $(PNR_SDC_FILES_a2a_top) $(HANDOFF_SDC_HELPER)
+  $(SLICE_VIEWS) $(SLICE_NOMINAL_VIEWS) $(PNR_SDC_FILES_a2a_slice) $(PNR_SDC_FILES_a2a_top) $(HANDOFF_SDC_HELPER)
 # Each pair is a file and a file that must not be newer than it
-HANDOFF_AGES = $(foreach view,$(SLICE_VIEWS),$(view) $(PNR_DIR)/a2a_slice/5_final.odb) \
+HANDOFF_AGES = $(foreach view,$(SLICE_VIEWS) $(SLICE_NOMINAL_VIEWS),$(view) $(PNR_DIR)/a2a_slice/5_final.odb) \
   $(foreach level,$(HANDOFF_LEVELS),$(PNR_DIR)/$(level)/$(level).lef $(PNR_DIR)/$(level)/5_final.odb) \
   $(PNR_DIR)/a2a_top/5_final.gds $(SLICE_GDS)
 
@@ -45,6 +50,8 @@ handoff_environment = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PNR_PLATFORM) LEVEL
   RESULTS_DIR=$(CURDIR)/$(PNR_DIR)/$(1) THREADS=$(HANDOFF_THREADS) PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS) CORNERS=$(or $(2),slow)
 handoff_block = BLOCK_LEFS=$(CURDIR)/$(HANDOFF_DIR)/a2a_slice.lef \
   BLOCK_VIEWS="$(1) $(CURDIR)/$(HANDOFF_DIR)/a2a_slice_$(2).lib"
+handoff_nominal_block = BLOCK_LEFS=$(CURDIR)/$(HANDOFF_DIR)/a2a_slice.lef \
+  BLOCK_VIEWS="$(1) $(CURDIR)/$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_$(2).lib"
 handoff_flat_a2a_slice = CHECK_TOP=a2a_slice CHECK_NETLISTS="$(CURDIR)/$(HANDOFF_DIR)/a2a_slice.v" \
   CHECK_SPEFS="- $(CURDIR)/$(HANDOFF_DIR)/a2a_slice.spef" HANDOFF_FLAT_DESIGN=$(CURDIR)/scripts/flat_design.tcl
 handoff_flat_a2a_top = CHECK_TOP=a2a_top CHECK_SLICE_INSTANCES="$(HANDOFF_SLICE_INSTANCES)" \
@@ -141,17 +148,18 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlist_rule,$(level))))
 # Liberty views, one corner a run
 # The slice's views are copied, since its constraints leave the drivers out under timing_views.
 # The top's constraints set a driving cell in every case, so its views are written again from
-# the copies without it.
+# the copies without it, and from the slice's nominal views, which the derates reach as they reach
+# every other cell.
 $(HANDOFF_DIR)/a2a_slice_%.lib: $(HANDOFF_DIR)/inputs.sha256
 	@cp $(VIEWS_DIR)/a2a_slice/a2a_slice_$*.lib $@
 	@echo "handoff: $@ from $(VIEWS_DIR)/a2a_slice/a2a_slice_$*.lib"
 
-$(HANDOFF_DIR)/a2a_top_%.lib: $(HANDOFF_DIR)/inputs.sha256 $(HANDOFF_DIR)/a2a_slice_%.lib $(HANDOFF_DIR)/a2a_slice.lef \
+$(HANDOFF_DIR)/a2a_top_%.lib: $(HANDOFF_DIR)/inputs.sha256 $(HANDOFF_DIR)/a2a_slice.lef \
   $(HANDOFF_WORK)/constraints/a2a_top/layout.sdc flow/common/views.tcl flow/common/corners.tcl
 	@echo "handoff: a2a_top $(handoff_corner_$*) view, log in $(HANDOFF_WORK)/views_$*.log"
 	@$(call handoff_run,$(call handoff_environment,a2a_top,$(handoff_corner_$*)) \
-	  $(call handoff_block,$(handoff_corner_$*),$*) SDC=$(CURDIR)/$(HANDOFF_WORK)/constraints/a2a_top/layout.sdc \
-	  VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR),flow/common/views.tcl,$(HANDOFF_WORK)/views_$*.log)
+	  $(call handoff_nominal_block,$(handoff_corner_$*),$*) SDC=$(CURDIR)/$(HANDOFF_WORK)/constraints/a2a_top/layout.sdc \
+	  VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR) NOMINAL_VIEWS_DIR=$(CURDIR)/$(HANDOFF_WORK)/nominal,flow/common/views.tcl,$(HANDOFF_WORK)/views_$*.log)
 	@grep -E '^views: .*clock tree path' $(HANDOFF_WORK)/views_$*.log
 	@if cmp -s $@ $(VIEWS_DIR)/a2a_top/a2a_top_$*.lib; then echo "handoff: $(notdir $@) equals $(VIEWS_DIR)/a2a_top/a2a_top_$*.lib"; \
 	  else echo "handoff: $(notdir $@) differs from $(VIEWS_DIR)/a2a_top/a2a_top_$*.lib"; fi
@@ -167,15 +175,45 @@ $$(HANDOFF_DIR)/$(1)_$(2).sdc: $$(HANDOFF_DIR)/inputs.sha256 $$(HANDOFF_DIR)/a2a
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
-# Top's view against flat timing of the routed top at the slow corner
-$(HANDOFF_COMPARE): $(HANDOFF_DIR)/a2a_top_ss.lib $(HANDOFF_DIR)/a2a_slice.v $(HANDOFF_DIR)/a2a_slice.spef \
-  $(HANDOFF_DIR)/a2a_top.v $(HANDOFF_DIR)/a2a_top.spef $(HANDOFF_WORK)/constraints/a2a_top/layout.sdc \
-  flow/common/handoff_ports.tcl scripts/flat_design.tcl
-	@echo "handoff: port comparison, log in $(HANDOFF_WORK)/port_compare.log"
-	@$(call handoff_run,$(call handoff_environment,a2a_top) $(handoff_flat_a2a_top) CHECK_MODE=layout \
-	  CHECK_SDC=$(CURDIR)/$(HANDOFF_WORK)/constraints/a2a_top/layout.sdc HANDOFF_LIBERTY=$(CURDIR)/$(HANDOFF_DIR)/a2a_top_ss.lib \
-	  HANDOFF_COMPARE_GROUPS="$(HANDOFF_COMPARE_GROUPS)" HANDOFF_COMPARE=$(CURDIR)/$@,flow/common/handoff_ports.tcl,$(HANDOFF_WORK)/port_compare.log)
-	@cat $@
+# Each level's views against its flat timing at the slow and fast corners
+# A comparison that finds a view optimistic, or off by more than the limits, fails and leaves its
+# table in the log.
+handoff_compare = $(call handoff_environment,$(1),$(handoff_corner_$(2))) $(handoff_flat_$(1)) CHECK_MODE=layout \
+  CHECK_SDC=$(CURDIR)/$(HANDOFF_WORK)/constraints/$(1)/layout.sdc HANDOFF_LIBERTY=$(CURDIR)/$(3) \
+  HANDOFF_OPTIMISM_LIMIT=$(HANDOFF_OPTIMISM_LIMIT) HANDOFF_PESSIMISM_LIMIT=$(HANDOFF_PESSIMISM_LIMIT)
+handoff_compare_flat_a2a_slice = $(HANDOFF_DIR)/a2a_slice.v $(HANDOFF_DIR)/a2a_slice.spef
+handoff_compare_flat_a2a_top = $(handoff_compare_flat_a2a_slice) $(HANDOFF_DIR)/a2a_top.v $(HANDOFF_DIR)/a2a_top.spef
+
+define handoff_compare_rule
+$$(HANDOFF_WORK)/compare_$(1)_$(2).txt: $$(HANDOFF_DIR)/$(1)_$(2).lib $$(handoff_compare_flat_$(1)) \
+  $$(HANDOFF_WORK)/constraints/$(1)/layout.sdc flow/common/handoff_ports.tcl scripts/flat_design.tcl
+	@echo "handoff: $(1) $(2) view against flat timing, log in $$(HANDOFF_WORK)/compare_$(1)_$(2).log"
+	@$$(call handoff_run,$$(call handoff_compare,$(1),$(2),$$(HANDOFF_DIR)/$(1)_$(2).lib) HANDOFF_COMPARE=$$(CURDIR)/$$@,\
+	  flow/common/handoff_ports.tcl,$$(HANDOFF_WORK)/compare_$(1)_$(2).log)
+	@grep -E '^handoff: (FAIL|port comparison)' $$(HANDOFF_WORK)/compare_$(1)_$(2).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach process,$(HANDOFF_COMPARE_PROCESSES),\
+  $(eval $(call handoff_compare_rule,$(level),$(process)))))
+
+$(HANDOFF_COMPARE): $(HANDOFF_COMPARE_PARTS)
+	@{ for part in $^; do cat $$part; echo; done; } > $@
+	@echo "handoff: views against flat timing in $@"
+
+# Show that the comparison fails on an optimistic view
+# The slice's nominal slow view leaves the derates off its delay arcs, so it must fail.
+.PHONY: handoff-negative
+handoff-negative: $(HANDOFF_WORK)/constraints/a2a_slice/layout.sdc $(handoff_compare_flat_a2a_slice)
+	@echo "handoff: negative comparison of the nominal slow view, log in $(HANDOFF_WORK)/compare_negative.log"
+	@if $(call handoff_compare,a2a_slice,ss,$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_ss.lib) \
+	  HANDOFF_COMPARE=$(CURDIR)/$(HANDOFF_WORK)/compare_negative.txt timeout $(HANDOFF_TIMEOUT) $(PNR) -exit \
+	  flow/common/handoff_ports.tcl > $(HANDOFF_WORK)/compare_negative.log 2>&1; then \
+	  echo "handoff: FAIL the nominal view passed the comparison"; exit 1; \
+	elif ! grep -q '^handoff: FAIL .* output late' $(HANDOFF_WORK)/compare_negative.log; then \
+	  tail -5 $(HANDOFF_WORK)/compare_negative.log; echo "handoff: FAIL the comparison did not run to its table"; exit 1; \
+	else \
+	  grep '^handoff: FAIL' $(HANDOFF_WORK)/compare_negative.log | head -4; \
+	  echo "handoff: PASS the nominal view failed the comparison, as it must"; \
+	fi
 
 # Load checks, one view a session
 define handoff_load_rules

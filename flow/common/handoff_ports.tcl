@@ -1,14 +1,14 @@
-# Top's Liberty view against flat timing
+# Liberty view against flat timing
 
 set check_prefix handoff
 if {[catch {
   source $::env(HANDOFF_FLAT_DESIGN)
 } message]} {
-  puts "handoff: FAIL port comparison, the flat top could not be read: $message"
+  puts "handoff: FAIL port comparison, the flat level could not be read: $message"
   exit 1
 }
 if {$failures > 0} {
-  puts "handoff: FAIL port comparison, the flat top did not read cleanly"
+  puts "handoff: FAIL port comparison, the flat level did not read cleanly"
   exit 1
 }
 
@@ -48,15 +48,15 @@ proc template_index {name axis} {
   return [numbers $values]
 }
 
-# First row of a table, with its template's second index
+# First row of a table, with its template's last index
 proc table_row {timing table} {
   set start [string first "$table\(" $timing]
-  if {$start < 0} {
-    error "no $table table"
-  }
   regexp "$table\\((\[^)\]+)\\)" [string range $timing $start end] match template
   regexp {values\(\s*"([^"]+)"} [group_body $timing $start] match row
-  return [list [numbers $row] [template_index $template 2]]
+  set row [numbers $row]
+  set body [group_body $::liberty [string first "lu_table_template($template)" $::liberty]]
+  set axis [expr {[string first "index_2" $body] >= 0 ? 2 : 1}]
+  return [list $row [template_index $template $axis]]
 }
 
 proc interpolate {values indices point} {
@@ -70,59 +70,71 @@ proc interpolate {values indices point} {
   return [expr {$below + ($above - $below) * ($point - $low) / ($high - $low)}]
 }
 
-# Timing groups of a port against a clock, late groups only
-# Early times stand in the groups with an sdf_cond, so those are left out.
-proc port_timings {port clock type} {
-  set start [string first "pin(\"$port\")" $::liberty]
-  if {$start < 0} {
+# Index the pins of the view once
+set pin_bodies {}
+set from 0
+while {[regexp -start $from -indices {pin\("([^"]+)"\)\s*\{} $liberty match name]} {
+  set pin_name [string range $liberty {*}$name]
+  set body [group_body $liberty [lindex $match 0]]
+  dict set pin_bodies $pin_name $body
+  set from [expr {[lindex $match 1] + [string length $body]}]
+}
+
+# Timing groups of a port against a clock, early or late
+proc port_timings {port clock type side} {
+  if {![dict exists $::pin_bodies $port]} {
     error "no pin $port in the view"
   }
-  set body [group_body $::liberty $start]
+  set body [dict get $::pin_bodies $port]
   set found {}
   set from 0
   while {[set at [string first "timing()" $body $from]] >= 0} {
     set timing [group_body $body $at]
     set from [expr {$at + [string length $timing]}]
+    set early [expr {[string first "sdf_cond" $timing] >= 0}]
     if {[string first "related_pin : \"$clock\";" $timing] >= 0 && [string first "timing_type : $type;" $timing] >= 0 \
-      && [string first "sdf_cond" $timing] < 0} {
+      && ($side eq "any" || ($side eq "early") == $early)} {
       lappend found $timing
     }
-  }
-  if {![llength $found]} {
-    error "no $type arc of $port against $clock"
   }
   return $found
 }
 
-# Setup of an input at the least slews of data and clock
-proc view_setup {port clock} {
-  set worst -1e9
-  foreach timing [port_timings $port $clock setup_rising] {
+# Check of an input at the least slews of data and clock, worst of rise and fall
+proc view_check {port clock type} {
+  set worst {}
+  foreach timing [port_timings $port $clock $type any] {
     foreach table {rise_constraint fall_constraint} {
       if {[string first "$table\(" $timing] >= 0} {
-        set worst [expr {max($worst, [lindex [lindex [table_row $timing $table] 0] 0])}]
+        set value [lindex [lindex [table_row $timing $table] 0] 0]
+        set worst [expr {$worst eq "" ? $value : max($worst, $value)}]
       }
     }
   }
   return $worst
 }
 
-# Clock to output at the least clock slew and the port's outside load
-# The view's load index counts the port's own wire, which is the pin's capacitance there.
-proc view_output {port clock outside} {
-  set start [string first "pin(\"$port\")" $::liberty]
-  regexp {capacitance : ([-0-9.]+);} [group_body $::liberty $start] match own
+# Clock to output at the least clock slew and the port's load, latest or earliest
+proc view_output {port clock outside side} {
+  regexp {capacitance : ([-0-9.]+);} [dict get $::pin_bodies $port] match own
   set load [expr {$own + $outside}]
-  set worst -1e9
-  foreach timing [port_timings $port $clock rising_edge] {
+  set result {}
+  foreach timing [port_timings $port $clock rising_edge $side] {
     foreach table {cell_rise cell_fall} {
       if {[string first "$table\(" $timing] >= 0} {
         lassign [table_row $timing $table] row loads
-        set worst [expr {max($worst, [interpolate $row $loads $load])}]
+        set value [interpolate $row $loads $load]
+        if {$result eq ""} {
+          set result $value
+        } elseif {$side eq "late"} {
+          set result [expr {max($result, $value)}]
+        } else {
+          set result [expr {min($result, $value)}]
+        }
       }
     }
   }
-  return $worst
+  return $result
 }
 
 proc picoseconds {seconds} {
@@ -140,78 +152,166 @@ proc register_latency {pin side} {
 }
 
 # Capture latency, which a path delay leaves out of its own figures
-proc capture_latency {end} {
+proc capture_latency {end side} {
   if {![$end is_path_delay]} {
     return [$end target_clk_delay]
   }
-  return [register_latency [$end pin] min]
+  return [register_latency [$end pin] $side]
 }
 
-# Compare the worst port of each group
+# Flat margins of an input per capture clock, as a view counts them
+proc flat_checks {port delay} {
+  set margins {}
+  set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 64 -endpoint_path_count 1]
+  foreach end $ends {
+    if {[$end target_clk] eq "NULL" || [$end is_unconstrained]} {
+      continue
+    }
+    set clock [get_name [$end target_clk]]
+    set points [$end points]
+    set data [expr {[$end data_arrival_time] - [[lindex $points 0] arrival]}]
+    if {$delay eq "max"} {
+      set margin [expr {$data - [capture_latency $end min] + [$end margin]}]
+    } else {
+      set margin [expr {[capture_latency $end max] - $data + [$end margin]}]
+    }
+    set margin [picoseconds $margin]
+    if {![dict exists $margins $clock] || $margin > [dict get $margins $clock]} {
+      dict set margins $clock $margin
+    }
+  }
+  return $margins
+}
+
+# Flat arrival at an output per launch clock
+proc flat_outputs {port delay} {
+  set arrivals {}
+  set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 64 -endpoint_path_count 8]
+  foreach end $ends {
+    if {[$end startpoint_clock] eq "NULL"} {
+      continue
+    }
+    set clock [get_name [$end startpoint_clock]]
+    set arrival [picoseconds [$end data_arrival_time]]
+    if {![dict exists $arrivals $clock]} {
+      dict set arrivals $clock $arrival
+    } elseif {$delay eq "max"} {
+      dict set arrivals $clock [expr {max([dict get $arrivals $clock], $arrival)}]
+    } else {
+      dict set arrivals $clock [expr {min([dict get $arrivals $clock], $arrival)}]
+    }
+  }
+  return $arrivals
+}
+
+# Compare every timed port, grouped by the name ahead of its first underscore
+# Pessimism is the view's figure beyond flat timing on the safe side, in ps: a view that is later
+# for setup, hold and the latest output time, or earlier for the earliest output time.
+set optimism_limit $::env(HANDOFF_OPTIMISM_LIMIT)
+set pessimism_limit $::env(HANDOFF_PESSIMISM_LIMIT)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set groups {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  dict lappend groups [list [lindex [split $name _] 0] $direction] $name
+}
 set rows {}
 set misses 0
-foreach {direction pattern} $::env(HANDOFF_COMPARE_GROUPS) {
-  set ports [get_ports -quiet $pattern -filter "direction == $direction"]
-  if {![llength $ports]} {
-    puts "handoff: FAIL port comparison, no $direction port matches $pattern"
-    incr misses
-    continue
+set untimed 0
+foreach key [lsort [dict keys $groups]] {
+  lassign $key prefix direction
+  set ports [lsort [dict get $groups $key]]
+  set arcs [expr {$direction eq "input" ? {setup hold} : {late early}}]
+  foreach arc $arcs {
+    set count 0
+    set worst {}
+    set best {}
+    set unmatched {}
+    foreach port $ports {
+      if {$direction eq "input"} {
+        set type [expr {$arc eq "setup" ? "setup_rising" : "hold_rising"}]
+        set flat [flat_checks [get_ports $port] [expr {$arc eq "setup" ? "max" : "min"}]]
+      } else {
+        set flat [flat_outputs [get_ports $port] [expr {$arc eq "late" ? "max" : "min"}]]
+        set load [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e15}]
+      }
+      if {![dict size $flat]} {
+        incr untimed
+        continue
+      }
+      dict for {clock value} $flat {
+        if {$direction eq "input"} {
+          set view [view_check $port $clock $type]
+          set pessimism [expr {$view eq "" ? "" : $view - $value}]
+        } else {
+          set view [view_output $port $clock $load $arc]
+          set pessimism [expr {$view eq "" ? "" : ($arc eq "late" ? $view - $value : $value - $view)}]
+        }
+        if {$view eq ""} {
+          lappend unmatched "$port/$clock"
+          continue
+        }
+        incr count
+        set entry [list $pessimism $port $clock $view $value]
+        if {$worst eq "" || $pessimism < [lindex $worst 0]} {
+          set worst $entry
+        }
+        if {$best eq "" || $pessimism > [lindex $best 0]} {
+          set best $entry
+        }
+      }
+    }
+    set group "${prefix}_* $direction"
+    if {[llength $unmatched]} {
+      puts "handoff: FAIL $group $arc: [llength $unmatched] timed arcs without a view arc, such as [lrange $unmatched 0 2]"
+      incr misses
+    }
+    if {!$count} {
+      continue
+    }
+    set ok [expr {[lindex $worst 0] >= -$optimism_limit && [lindex $best 0] <= $pessimism_limit}]
+    if {!$ok} {
+      incr misses
+    }
+    lappend rows [list $group $arc $count [lindex $worst 0] [lindex $best 0] [lindex $worst 1] [lindex $worst 3] [lindex $worst 4] $ok]
+    puts [format "handoff: %s %s %s, %d arcs, pessimism %.3f to %.3f ps, least at %s" [expr {$ok ? "PASS" : "FAIL"}] \
+      $group $arc $count [lindex $worst 0] [lindex $best 0] [lindex $worst 1]]
   }
-  if {$direction eq "input"} {
-    set ends [find_timing_paths -from $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  } else {
-    set ends [find_timing_paths -to $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  }
-  set ends [lsort -real -index 0 [lmap end $ends {list [$end slack] $end}]]
-  if {![llength $ends]} {
-    puts "handoff: FAIL port comparison, no timed path at $pattern"
-    incr misses
-    continue
-  }
-  set end [lindex $ends 0 1]
-  set points [$end points]
-  if {$direction eq "input"} {
-    set port [get_full_name [[lindex $points 0] pin]]
-    set clock [get_name [$end target_clk]]
-    set register [get_full_name [$end pin]]
-    set data [expr {[$end data_arrival_time] - [[lindex $points 0] arrival]}]
-    set latency [capture_latency $end]
-    set flat [picoseconds [expr {$data - $latency + [$end margin]}]]
-    set view [view_setup $port $clock]
-    set arc "setup"
-  } else {
-    set port [get_full_name [$end pin]]
-    set clock [get_name [$end startpoint_clock]]
-    set register [get_full_name [[lindex $points 0] pin]]
-    set flat [picoseconds [$end data_arrival_time]]
-    set latency [register_latency [[lindex $points 0] pin] max]
-    set load [expr {[sta::port_ext_pin_cap [[$end pin] port] max] * 1e15}]
-    set view [view_output $port $clock $load]
-    set arc [format "clock to output, %.1f fF" $load]
-  }
-  lappend rows [list $port $direction $clock $register $arc $view $flat [picoseconds $latency]]
+}
+if {![llength $rows]} {
+  puts "handoff: FAIL no port of $::env(CHECK_TOP) was compared"
+  incr misses
 }
 
 # Write the table
+set arc_names {setup "setup" hold "hold" late "latest output" early "earliest output"}
 set lines {}
-lappend lines "Top's Liberty view against flat timing of the routed top, slow corner"
+lappend lines "[file tail $::env(HANDOFF_LIBERTY)] against flat timing of the routed $::env(CHECK_TOP), corner $corner"
 lappend lines ""
-lappend lines "View: [file tail $::env(HANDOFF_LIBERTY)] at the least data and clock slew."
-lappend lines "Flat: $::env(CHECK_TOP) linked with the slice's netlist and wires, constraints [file tail [file dirname $::env(CHECK_SDC)]]/[file tail $::env(CHECK_SDC)] without outside drivers."
-lappend lines "Each row is the worst port of its group. An input's figure is data delay less clock latency plus the"
-lappend lines "register's setup, and an output's is its arrival after the clock edge, both in ps. Latency is the flat"
-lappend lines "clock arrival at the register (early for a capture, late for a launch). Loads are outside the port."
+lappend lines "Pessimism is the view's figure beyond flat timing on the safe side, in ps, at the least data and"
+lappend lines "clock slew and the port's outside load. Limits: [format %.2f $optimism_limit] ps optimistic, [format %.2f $pessimism_limit] ps pessimistic."
 lappend lines ""
-set format "%-22s %-7s %-8s %-26s %8s %8s %9s %8s  %s"
-lappend lines [format $format Port Kind Clock Arc View Flat "View-flat" Latency Register]
+set format "%-16s %-16s %5s %10s %10s %10s %10s  %-5s %s"
+lappend lines [format $format Group Arc Arcs Least Most View Flat Check "Port at least"]
 foreach row $rows {
-  lassign $row port direction clock register arc view flat latency
-  lappend lines [format "%-22s %-7s %-8s %-26s %8.1f %8.1f %9.1f %8.1f  %s" \
-    $port $direction $clock $arc $view $flat [expr {$view - $flat}] $latency $register]
+  lassign $row group arc count least most port view flat ok
+  lappend lines [format "%-16s %-16s %5d %10.3f %10.3f %10.2f %10.2f  %-5s %s" $group [dict get $arc_names $arc] $count \
+    $least $most $view $flat [expr {$ok ? "pass" : "FAIL"}] $port]
 }
+lappend lines ""
+lappend lines "[llength $rows] groups and arcs compared, $misses failures, $untimed port arcs without a timed path"
 set stream [open $::env(HANDOFF_COMPARE) w]
 puts $stream [join $lines \n]
 close $stream
 puts [join $lines \n]
-puts "handoff: port comparison in $::env(HANDOFF_COMPARE), [llength $rows] ports, $misses failures"
+puts "handoff: port comparison of $::env(CHECK_TOP) at $corner in $::env(HANDOFF_COMPARE), $misses failures"
 exit [expr {$misses > 0}]
