@@ -75,19 +75,32 @@ The files below are made by the layout flow or kept in the repository.
      - ``make integration-tables``
 
 The platform has no layout of the SRAM, so ``fakeram_256x64`` stays an empty
-cell in every GDS, and you must merge your memory's layout in its place. The
-slice's Liberty views are written from the routed slice with its extracted
-parasitics, one corner a view, and carry the slice's clock latency. The top's
-Liberty views are written the same way from constraints without the outside
-driving cells, so that no arc counts a port's driver.
+cell in every GDS, and you must merge your memory's layout in its place.
 
-The top's Liberty view at SS gives setup times at its inputs equal to flat
-timing of the routed top, but clock-to-output times about 40 ps lower than
-flat timing, as if the 5% late derate were left out. ``make handoff`` compares
-the worst port of each group and writes the difference to
-``build/handoff/port_compare.txt``. When you time your design with the top's
-Liberty view, apply a late derate of 1.05 to the block's output arcs. For
-sign-off, time the block from its flat netlist, SPEF and SDC instead.
+The Liberty views are written from each routed level with its extracted
+parasitics, one corner a view, from constraints without the outside driving
+cells, so that no arc counts a port's driver. They carry the level's clock
+latency and its 5% OCV derates: the latest clock-to-output times are derated
+by 1.05 and the earliest ones, in the timing groups with an ``sdf_cond``, by
+0.95, and the setup and hold checks at the inputs hold the derates of the
+paths behind them. Every delay and check arc also carries 0.5 ps of margin on
+the safe side. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+give the insertion delay without derates, for your clock tree builder. Because
+the views already hold the block's derates, leave the block's cell out of
+your own OCV derates (``set_timing_derate -cell_delay 1.0`` on it, as the
+top's constraints do for the slice), or the block's arcs are derated twice,
+which is safe but pessimistic by 5%.
+
+``make handoff`` compares every port of both levels' views at SS and FF with
+flat timing of the routed level, linked with the extracted wires of both
+levels: setup and hold at the inputs, and the latest and earliest
+clock-to-output times at the outputs, at the least data and clock slew and
+the port's outside load. A view must never be optimistic, and may be at most
+3 ps pessimistic: 0.5 ps of margin and up to 1.5 ps from the linear
+interpolation of its tables in clock slew and load. The comparison fails
+otherwise, and ``build/handoff/port_compare.txt`` gives the least and most
+pessimism of each port group. ``make handoff-negative`` shows the comparison
+failing on the slice's view without derates.
 
 The tables in ``doc/generated`` are generated from the routed databases of
 both levels and the RTL by ``scripts/gen_bist_map.tcl``,
@@ -166,9 +179,41 @@ to the insertion delay, at SS and at FF, as the README gives them in section
 Targets and results. The skew inside the block is already part of its own
 timing and of its timing views.
 
-The clock check measures ``core_clk`` only, so no insertion or skew figure
-exists for ``apb_clk``. The APB tree is built for skew alone and is not padded
-to the core registers. In ``shift`` the constraints run both clocks at 10 ns
+The clock check also measures the ``apb_clk`` tree at SS and FF, with the same
+midpoint convention, over the 137 flops of the APB bridge and its reset
+synchronizers. The lockup latch at the head of spine chain 0 is not counted.
+The Specification sets no limit for the ``apb_clk`` tree, which is built for
+skew alone and is not padded to the core registers, so the check reports its
+figures without judging them. The README gives them in section Targets and
+results, with the run that measured them.
+
+.. list-table:: ``apb_clk`` figures of the project's clock check
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Limit
+   * - Mean arrival at the flops, from which the APB port budgets count
+     - None, reported
+   * - Insertion delay, pin to the latest flop
+     - None, reported
+   * - Skew over the flops
+     - None, reported
+   * - Setup and hold time left by the input and output budgets
+     - None, reported
+
+The APB port budgets give your side 4 ns of the 10 ns period, with a minimum
+of 0, counted from the mean ``apb_clk`` arrival at these flops (Specification,
+section Timing budgets). Seen from the edge at the ``apb_clk`` pin, your APB
+master must therefore present its inputs no later than 4 ns after the mean
+arrival and hold them until the mean arrival, and the block drives its outputs
+no later than 6 ns after the mean arrival. The time left is the slack of the
+worst port path in flat timing, with the 5% derates and the 30 ps setup and
+8 ps hold uncertainty, and it is how far your side may overrun its share, for
+example by clock skew between your APB master and the block's flops. Hold is
+the tight side, at FF.
+
+In ``shift`` the constraints run both clocks at 10 ns
 in phase, and what they time is the scan chains, including the lockup latch
 between the ``apb_clk`` flops at the head of spine chain 0 and its
 ``core_clk`` flops. The functional D pins of the scan flops are not timed in
@@ -442,15 +487,13 @@ What is open
 
 * Both levels are signed off with the M8 feed assumed in section Power. The
   README gives each figure and the run that made it.
-* The top's Liberty views read clock-to-output about 40 ps below flat timing
-  (section Hand-off views).
 * The block has no IR figure for your own grid.
 * The slice-ready promise has the one-beat exception that the Interface,
   section Network side, states. If your MAC starts a chunk for a slice on
   another lane while a lane's one-beat chunk for that slice may still wait,
   it must accept TREADY falling inside that chunk, as AXI4-Stream allows.
-* No clock figure exists for the ``apb_clk`` tree, since the clock check
-  measures ``core_clk`` only.
+* The Specification sets no limit for the ``apb_clk`` tree, so the clock check
+  reports its insertion delay and skew without judging them.
 * A waiting receive lane takes one beat before its TREADY falls (Interface,
   section Where requests meet). A MAC that keeps the rules of the Interface,
   section Network side, never presents that case.
