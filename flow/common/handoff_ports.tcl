@@ -226,7 +226,7 @@ foreach port [get_ports *] {
 }
 set rows {}
 set misses 0
-set untimed 0
+set untimed {}
 foreach key [lsort [dict keys $groups]] {
   lassign $key prefix direction
   set ports [lsort [dict get $groups $key]]
@@ -245,7 +245,7 @@ foreach key [lsort [dict keys $groups]] {
         set load [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e15}]
       }
       if {![dict size $flat]} {
-        incr untimed
+        lappend untimed "$port $arc"
         continue
       }
       dict for {clock value} $flat {
@@ -308,7 +308,10 @@ foreach row $rows {
     $least $most $view $flat [expr {$ok ? "pass" : "FAIL"}] $port]
 }
 lappend lines ""
-lappend lines "[llength $rows] groups and arcs compared, $misses failures, $untimed port arcs without a timed path"
+lappend lines "[llength $rows] groups and arcs compared, $misses failures, [llength $untimed] port arcs without a timed path[expr {[llength $untimed] ? ":" : ""}]"
+foreach entry $untimed {
+  lappend lines "  $entry"
+}
 set stream [open $::env(HANDOFF_COMPARE) w]
 puts $stream [join $lines \n]
 close $stream
