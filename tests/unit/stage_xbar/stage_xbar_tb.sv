@@ -391,10 +391,197 @@ module stage_xbar_tb;
     held_tag[port] = r_rsp_tag[port];
   endtask
 
+  // Directed drive of the read_lead case
+  // Each plan entry holds its first cycle and {last, buffer, beat}, and the stream engine stays idle.
+  int directed;
+  int plan_write_cycle [2][$];
+  int plan_write_item [2][$];
+  int plan_read_cycle [2][$];
+  int plan_read_item [2][$];
+  int lead_now;
+  int lead_max;
+  int refused_run;
+  int refused_events;
+
+  function automatic logic [127:0] pattern_beat(int buffer, int beat);
+    return {16'hc3a5, 8'(buffer), 8'(beat), 32'h0f1e2d3c ^ 32'(buffer * 16 + beat),
+            16'h5a3c, 8'(beat), 8'(buffer), 32'h8796a5b4 ^ 32'(buffer * 16 + beat)};
+  endfunction
+
+  task automatic plan_write(int port, int first_cycle, int buffer, int beat, int last);
+    plan_write_cycle[port].push_back(first_cycle);
+    plan_write_item[port].push_back((last << 10) | (buffer << 4) | beat);
+  endtask
+
+  task automatic plan_read(int port, int first_cycle, int buffer, int beat);
+    plan_read_cycle[port].push_back(first_cycle);
+    plan_read_item[port].push_back((buffer << 4) | beat);
+  endtask
+
+  // Drive one write port from its plan
+  task automatic directed_write(int port);
+    if (w_valid[port] && w_ready[port]) begin
+      model_word[w_buf[port]][2 * w_beat[port]] = w_data[port][63:0];
+      model_word[w_buf[port]][2 * w_beat[port] + 1] = w_data[port][127:64];
+      if (w_last[port]) begin
+        done_expect[port].push_back({w_tag[port], 2'b00, w_buf[port]});
+      end
+      w_valid[port] <= 1'b0;
+      last_progress = cycle;
+    end
+
+    if (w_done_valid[port]) begin
+      if (done_expect[port].size() == 0) begin
+        report_error($sformatf("w%0d done without a chunk", port));
+      end else begin
+        int expect_entry;
+        expect_entry = done_expect[port].pop_front();
+        if (w_done_tag[port] != 8'(expect_entry >> 8)) begin
+          report_error($sformatf("w%0d done tag %0h, expected %0h", port, w_done_tag[port], expect_entry >> 8));
+        end
+      end
+    end
+
+    if (!(w_valid[port] && !w_ready[port]) && plan_write_cycle[port].size() != 0 &&
+        plan_write_cycle[port][0] <= cycle) begin
+      int item;
+      void'(plan_write_cycle[port].pop_front());
+      item = plan_write_item[port].pop_front();
+      w_valid[port] <= 1'b1;
+      w_buf[port] <= 6'(item >> 4);
+      w_beat[port] <= 4'(item);
+      w_data[port] <= pattern_beat((item >> 4) & 63, item & 15);
+      w_last[port] <= item[10];
+      w_tag[port] <= {2'b01, 6'(item >> 4)};
+    end
+  endtask
+
+  // Drive one read port from its plan and check its responses in order
+  task automatic directed_read(int port);
+    if (r_rsp_valid[port] && r_rsp_ready[port]) begin
+      if (read_expect_data[port].size() == 0) begin
+        report_error($sformatf("r%0d response without a request", port));
+      end else begin
+        logic [127:0] expect_data;
+        int info;
+        expect_data = read_expect_data[port].pop_front();
+        info = read_expect_info[port].pop_front();
+        void'(read_expect_cycle[port].pop_front());
+        if (r_rsp_tag[port] !== 16'(info)) begin
+          report_error($sformatf("r%0d tag %h, expected %h", port, r_rsp_tag[port], 16'(info)));
+        end
+        if (r_rsp_data[port] !== expect_data) begin
+          report_error($sformatf("r%0d buffer %0d beat %0d data %h, expected %h", port, (info >> 4) & 63,
+                                 info & 15, r_rsp_data[port], expect_data));
+        end
+        beats_read[port]++;
+        last_progress = cycle;
+      end
+    end
+
+    if (r_req_valid[port] && r_req_ready[port]) begin
+      read_expect_data[port].push_back({model_word[r_req_buf[port]][2 * r_req_beat[port] + 1],
+                                        model_word[r_req_buf[port]][2 * r_req_beat[port]]});
+      read_expect_info[port].push_back(int'(r_req_tag[port]));
+      read_expect_cycle[port].push_back(cycle);
+      r_req_valid[port] <= 1'b0;
+    end
+
+    if (!(r_req_valid[port] && !r_req_ready[port]) && plan_read_cycle[port].size() != 0 &&
+        plan_read_cycle[port][0] <= cycle) begin
+      int item;
+      void'(plan_read_cycle[port].pop_front());
+      item = plan_read_item[port].pop_front();
+      r_req_valid[port] <= 1'b1;
+      r_req_buf[port] <= 6'(item >> 4);
+      r_req_beat[port] <= 4'(item);
+      r_req_tag[port] <= 16'(item);
+    end
+  endtask
+
+  // Follow the two halves of read port 1 at its grants
+  // The lead is counted from the grants rather than read from the port's own count, so a broken
+  // count shows as a lead of four. A refused run counts cycles in which the even half asks for
+  // bank 0 and is not granted.
+  task automatic watch_lead();
+    logic [1:0] grant;
+    grant = u_dut.u_read1.half_grant;
+    lead_now = lead_now + int'(grant[1]) - int'(grant[0]);
+    if (lead_now > lead_max) begin
+      lead_max = lead_now;
+    end
+    if (lead_now > 3) begin
+      report_error($sformatf("r1 odd half %0d beats ahead of the even half", lead_now));
+    end
+    if (lead_now < -3) begin
+      report_error($sformatf("r1 even half %0d beats ahead of the odd half", -lead_now));
+    end
+    if (u_dut.u_read1.half_request[0][0] && !grant[0]) begin
+      refused_run++;
+      if (refused_run == 3) begin
+        refused_events++;
+        $display("cycle %0d: r1 even half refused bank 0 three cycles in a row", cycle);
+      end
+    end else begin
+      refused_run = 0;
+    end
+  endtask
+
+  function automatic int directed_idle();
+    for (int port = 0; port < 2; port++) begin
+      if (plan_write_cycle[port].size() != 0 || plan_read_cycle[port].size() != 0 || w_valid[port] ||
+          r_req_valid[port] || done_expect[port].size() != 0 || read_expect_data[port].size() != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Wait for the plans to drain, at most a given number of cycles
+  task automatic wait_directed(string phase, int limit);
+    int end_cycle;
+    end_cycle = cycle + limit;
+    while (directed_idle() == 0 && cycle < end_cycle) begin
+      @(posedge clk);
+    end
+    if (directed_idle() == 0) begin
+      report_error($sformatf("%s: not done after %0d cycles", phase, limit));
+      for (int port = 0; port < 2; port++) begin
+        for (int i = 0; i < read_expect_info[port].size(); i++) begin
+          report_error($sformatf("%s: r%0d buffer %0d beat %0d never returned", phase, port,
+                                 (read_expect_info[port][i] >> 4) & 63, read_expect_info[port][i] & 15));
+        end
+        if (plan_read_cycle[port].size() != 0 || r_req_valid[port]) begin
+          report_error($sformatf("%s: r%0d has %0d reads not accepted", phase, port,
+                                 plan_read_cycle[port].size() + int'(r_req_valid[port])));
+        end
+      end
+    end
+
+    // Drop what is left, so that the next phase reports only its own misses
+    for (int port = 0; port < 2; port++) begin
+      read_expect_data[port].delete();
+      read_expect_info[port].delete();
+      read_expect_cycle[port].delete();
+      plan_read_cycle[port].delete();
+      plan_read_item[port].delete();
+      plan_write_cycle[port].delete();
+      plan_write_item[port].delete();
+      done_expect[port].delete();
+    end
+  endtask
+
   // Run every stream once a cycle
   always @(posedge clk) begin
     cycle++;
-    if (rst_n) begin
+    if (rst_n && directed != 0) begin
+      watch_lead();
+      for (int port = 0; port < 2; port++) begin
+        directed_write(port);
+        directed_read(port);
+      end
+    end
+    if (rst_n && directed == 0) begin
       for (int port = 0; port < 2; port++) begin
         check_hold(port);
         step_write(port);
@@ -537,6 +724,70 @@ module stage_xbar_tb;
     close_check($sformatf("bist march expecting fail %b", expect_fail), errors_before);
   endtask
 
+  // Push the odd half of read port 1 four beats ahead of its even half
+  // A reset leaves requester 3 (read port 1) last in the round robin of every bank, so w0, w1 and r0,
+  // asking for bank 0 in the cycle T that read port 1 starts buffer 48, take the bank in that order
+  // and refuse its even half three cycles in a row, while the odd half issues beats 0 to 2 on free
+  // banks. Beat 4 comes back to bank 0 at T + 7, and the three ask again from T + 8. The correct lead
+  // count lets the even half issue beat 4 at T + 7. A count that slipped in the first run can read the
+  // even half three ahead with the halves level and hold it there, so it is refused three more cycles,
+  // the odd half gets four beats ahead and the last read of the chunk is never issued.
+  // The schedule is fixed in cycles from the reset, the data are fixed patterns and the bench drives
+  // every requester of the banks, so the case runs the same on every seed and simulator.
+  task automatic run_read_lead();
+    int errors_before;
+    int start;
+
+    errors_before = errors;
+    directed = 1;
+    $display("cycle %0d: read_lead, fill buffers 48, 15 and 16", cycle);
+    for (int beat = 0; beat < 8; beat++) begin
+      plan_write(1, cycle, 48, beat, beat == 7 ? 1 : 0);
+    end
+    plan_write(0, cycle, 15, 0, 1);
+    plan_write(0, cycle, 16, 0, 1);
+    wait_directed("read_lead fill", 100);
+
+    // Reset the crossbar to a known arbiter order, keeping the SRAM contents
+    rst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    lead_now = 0;
+    lead_max = 0;
+    refused_run = 0;
+    refused_events = 0;
+
+    // Schedule the two runs of refusals on bank 0
+    start = cycle + 8;
+    $display("cycle %0d: read_lead, read port 1 reads buffer 48 beats 0 to 7 from cycle %0d", cycle, start);
+    for (int beat = 0; beat < 8; beat++) begin
+      plan_read(1, start, 48, beat);
+    end
+    plan_write(0, start - 1, 7, 0, 1);
+    plan_write(1, start - 1, 55, 0, 1);
+    plan_read(0, start, 15, 0);
+    plan_write(0, start + 7, 8, 0, 1);
+    plan_write(1, start + 7, 56, 0, 1);
+    plan_read(0, start + 8, 16, 0);
+    wait_directed("read_lead reads", 64);
+    $display("cycle %0d: read_lead, largest lead of the odd half %0d, runs of three refusals %0d", cycle,
+             lead_max, refused_events);
+    if (lead_max < 3 || refused_events == 0) begin
+      report_error($sformatf("read_lead never refused the even half three cycles to a lead of 3 (lead %0d, runs %0d)",
+                             lead_max, refused_events));
+    end
+
+    // Read back the four beats written during the case
+    plan_read(0, cycle, 7, 0);
+    plan_read(0, cycle, 55, 0);
+    plan_read(0, cycle, 8, 0);
+    plan_read(0, cycle, 56, 0);
+    wait_directed("read_lead read-back", 64);
+    directed = 0;
+    close_check("read port 1 under two bursts on bank 0, lead held to 3, every read returned", errors_before);
+  endtask
+
   // Phases
   initial begin
     string test;
@@ -600,6 +851,9 @@ module stage_xbar_tb;
         finish_run();
       end
       run_march(8'h01 << stuck_bank);
+      finish_run();
+    end else if (test == "read_lead") begin
+      run_read_lead();
       finish_run();
     end else if (test != "xbar") begin
       report_error($sformatf("unknown test %s", test));
