@@ -22,3 +22,5 @@ SYNTH_LEVELS ?= a2a_slice a2a_top
 SIM_THREADS ?= 3
 sim_run = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
   -f $(1) $(addprefix -v ,$(5)) --top $(2) --seed $(3) $(4)
+# Start of the simulator's line for a failed timing check, ahead of the time in ticks
+SIM_TIMING_CHECK_LINE = timing check .* at tick
