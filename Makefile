@@ -9,6 +9,7 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/handoff.mk
 include tb/bench.mk
+include tb/timed.mk
 include model/murphi/model.mk
 include tests/unit/stage_xbar/unit.mk
 include tests/unit/slice_smoke/unit.mk
