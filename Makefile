@@ -11,6 +11,7 @@ include flow/handoff.mk
 include tb/bench.mk
 include tb/timed.mk
 include model/murphi/model.mk
+include formal/formal.mk
 include tests/unit/stage_xbar/unit.mk
 include tests/unit/slice_smoke/unit.mk
 include tests/unit/spine_smoke/unit.mk
@@ -25,7 +26,7 @@ LEVELS := a2a_slice a2a_top
 .PHONY: help unit signoff-ci signoff-ci-a2a_slice signoff-ci-a2a_top early early-a2a_slice early-a2a_top ci
 
 help:
-	@echo "tests:    make ci (what CI runs), unit, bench, bench-sim, bench-negative, bist-fault, model"
+	@echo "tests:    make ci (what CI runs), unit, bench, bench-sim, bench-negative, bist-fault, model, formal, formal-negative, formal-ready, timed"
 	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow, handoff, handoff-negative, integration-tables"
 	@echo "sign-off: make signoff (everything), signoff-ci, early, checks, scan-shift, reset-x, bist-cycles"
 
