@@ -85,11 +85,14 @@ by 1.05 and the earliest ones, in the timing groups with an ``sdf_cond``, by
 0.95, and the setup and hold checks at the inputs hold the derates of the
 paths behind them. Every delay and check arc also carries 0.5 ps of margin on
 the safe side. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-give the insertion delay without derates, for your clock tree builder. Because
-the views already hold the block's derates, leave the block's cell out of
-your own OCV derates (``set_timing_derate -cell_delay 1.0`` on it, as the
-top's constraints do for the slice), or the block's arcs are derated twice,
-which is safe but pessimistic by 5%.
+give the insertion delay without derates, for your clock tree builder. If
+your timing derates every cell by 5%, hard blocks included, the block's
+delay arcs are derated twice, which is safe and about 5% pessimistic on its
+clock-to-output times. The views flow keeps a nominal copy of each view, with
+the derates in its check arcs only (``build/views/a2a_slice/nominal`` and
+``build/handoff/work/nominal``), for timing of that kind. The top reads the
+slice's nominal copies in this way, under its own 5% derate, since the
+sign-off holds every cell to that derate.
 
 ``make handoff`` compares every port of both levels' views at SS and FF with
 flat timing of the routed level, linked with the extracted wires of both

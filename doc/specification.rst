@@ -536,8 +536,9 @@ Modes
      - 0
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, with a 5%
-OCV derate. The slice's Liberty views already carry that derate on their arcs,
-so the top's constraints leave the slice's cell out of their own. Every path that crosses between the two clocks carries a
+OCV derate. The top times each slice from the slice's nominal Liberty views,
+whose delay arcs carry no derate, under that 5% derate, and the slice's
+hand-off views carry the derate on their arcs instead. Every path that crosses between the two clocks carries a
 ``set_max_delay`` of one core clock period (941 ps) with a written reason.
 
 Clock tree

@@ -19,7 +19,7 @@ ROUTED_STAGE_a2a_top = 4_eco
 BACKEND_COMMON_a2a_slice = $(PNR_SDC_FILES_a2a_slice) flow/common/corners.tcl flow/common/reports.tcl $(PNR_HOOKS) \
   flow/a2a_slice/settings.tcl flow/a2a_slice/backend_settings.tcl
 BACKEND_COMMON_a2a_top = $(PNR_SDC_FILES_a2a_top) flow/common/corners.tcl flow/common/reports.tcl $(PNR_HOOKS) \
-  flow/a2a_top/settings.tcl flow/a2a_top/backend_settings.tcl $(SLICE_VIEWS) $(SLICE_LEF)
+  flow/a2a_top/settings.tcl flow/a2a_top/backend_settings.tcl $(SLICE_NOMINAL_VIEWS) $(SLICE_LEF)
 BACKEND_CTS_SCRIPT_a2a_slice = flow/common/cts.tcl flow/common/macro_clock.tcl
 BACKEND_CTS_SCRIPT_a2a_top = flow/a2a_top/cts.tcl flow/common/macro_clock.tcl
 BACKEND_INPUTS_3_cts = $(PNR_DIR)/$(1)/2_place.sha256 $(BACKEND_COMMON_$(1)) $(BACKEND_CTS_SCRIPT_$(1))
@@ -35,7 +35,7 @@ BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES)
 
 # The top reads the slice's views at each corner, and its abstract and layout
 backend_environment = $(call pnr_environment,$(1)) KLAYOUT=$(KLAYOUT) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/$(1) \
-  $(if $(filter a2a_top,$(1)),BLOCK_VIEWS="slow $(CURDIR)/$(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib fast $(CURDIR)/$(VIEWS_DIR)/a2a_slice/a2a_slice_ff.lib" \
+  $(if $(filter a2a_top,$(1)),BLOCK_VIEWS="slow $(CURDIR)/$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_ss.lib fast $(CURDIR)/$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_ff.lib" \
   BLOCK_GDS=$(CURDIR)/$(SLICE_GDS))
 
 .PHONY: backend-stamps $(foreach level,$(PNR_LEVELS),pnr-$(level)-backend pnr-$(level)-cts pnr-$(level)-route \
@@ -72,7 +72,7 @@ $(PNR_DIR)/a2a_top/4_eco.sha256: $(PNR_DIR)/a2a_top/4_route.odb
 $(PNR_DIR)/a2a_top/5_final.sha256: $(PNR_DIR)/a2a_top/4_eco.odb
 $(PNR_DIR)/a2a_slice/views.sha256: $(PNR_DIR)/a2a_slice/5_final.odb
 $(PNR_DIR)/a2a_top/views.sha256: $(PNR_DIR)/a2a_top/5_final.odb
-$(PNR_DIR)/a2a_top/3_cts.sha256: $(SLICE_VIEWS) $(SLICE_LEF)
+$(PNR_DIR)/a2a_top/3_cts.sha256: $(SLICE_NOMINAL_VIEWS) $(SLICE_LEF)
 $(PNR_DIR)/a2a_top/5_final.sha256: $(SLICE_GDS)
 
 # Clock tree, timing repair at the slow and fast corners
@@ -115,8 +115,9 @@ $(PNR_DIR)/%/5_final.odb: $(PNR_DIR)/%/5_final.sha256
 	@grep -E '^(final|gds):' $(PNR_DIR)/$*/5_final.log
 
 # Abstract and timing views, one corner a run
-# The slow run also writes the abstract. The top's views are written from the slice's nominal
-# views, since the writer leaves the delay arcs nominal and the derates are put on afterwards.
+# The slow run also writes the abstract, and each run a nominal copy without derates on its delay
+# arcs. The top is laid out, signed off and written from those copies under its own derates,
+# since the sign-off holds every cell to a 5% derate and the derated views would take it twice.
 view_corner_ss = slow
 view_corner_tt = typical
 view_corner_ff = fast
@@ -134,6 +135,8 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call views_rule,$(level))))
 
 $(SLICE_LEF): $(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib
+$(SLICE_NOMINAL_VIEWS): $(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_%.lib: $(VIEWS_DIR)/a2a_slice/a2a_slice_%.lib
+	@test -f $@ || { echo "pnr: no nominal view $@"; exit 1; }
 $(SLICE_GDS): $(PNR_DIR)/a2a_slice/5_final.odb
 
 # Small picture of the routed layout

@@ -11,7 +11,8 @@ PNR_THREADS := 8
 # The slice's hand-off views, which the top reads
 VIEWS_DIR ?= build/views
 SLICE_VIEWS = $(foreach process,ss tt ff,$(VIEWS_DIR)/a2a_slice/a2a_slice_$(process).lib)
-# Copies without derates, which the top reads when it writes its own views
+# Copies without derates on their delay arcs, which the top's layout, sign-off and views read
+# under the top's own derates
 SLICE_NOMINAL_VIEWS = $(foreach process,ss tt ff,$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_$(process).lib)
 SLICE_LEF = $(PNR_DIR)/a2a_slice/a2a_slice.lef
 SLICE_GDS = $(PNR_DIR)/a2a_slice/5_final.gds
@@ -36,7 +37,7 @@ PNR_FLOORPLAN_INPUTS_a2a_top = $(PNR_NETLIST_a2a_top) $(PNR_SDC_FILES_a2a_top) $
   flow/common/setup.tcl flow/common/scan_swap.tcl flow/a2a_top/settings.tcl flow/a2a_top/floorplan.tcl $(PNR_HOOKS)
 PNR_PLACE_INPUTS_a2a_slice = $(PNR_DIR)/a2a_slice/1_floorplan.sha256 $(PNR_SDC_FILES_a2a_slice) \
   flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/a2a_slice/settings.tcl $(PNR_HOOKS)
-PNR_PLACE_INPUTS_a2a_top = $(PNR_DIR)/a2a_top/1_floorplan.sha256 $(PNR_SDC_FILES_a2a_top) $(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib \
+PNR_PLACE_INPUTS_a2a_top = $(PNR_DIR)/a2a_top/1_floorplan.sha256 $(PNR_SDC_FILES_a2a_top) $(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_ss.lib \
   flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/a2a_top/settings.tcl $(PNR_HOOKS)
 
 # Environment of the layout scripts
@@ -72,7 +73,7 @@ pnr-stamps:
 $(PNR_DIR)/a2a_slice/1_floorplan.sha256: $(PNR_NETLIST_a2a_slice)
 $(PNR_DIR)/a2a_top/1_floorplan.sha256: $(PNR_NETLIST_a2a_top) $(PNR_DIR)/a2a_slice/1_floorplan.odb
 $(PNR_DIR)/a2a_slice/2_place.sha256: $(PNR_DIR)/a2a_slice/1_floorplan.odb
-$(PNR_DIR)/a2a_top/2_place.sha256: $(PNR_DIR)/a2a_top/1_floorplan.odb $(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib
+$(PNR_DIR)/a2a_top/2_place.sha256: $(PNR_DIR)/a2a_top/1_floorplan.odb $(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_ss.lib
 
 # Floorplan, power grid and scan flops
 $(PNR_DIR)/%/1_floorplan.odb: $(PNR_DIR)/%/1_floorplan.sha256
@@ -84,7 +85,7 @@ $(PNR_DIR)/%/1_floorplan.odb: $(PNR_DIR)/%/1_floorplan.sha256
 # Global placement, scan stitching and detailed placement
 $(PNR_DIR)/%/2_place.odb: $(PNR_DIR)/%/2_place.sha256
 	@echo "pnr: $* placement, log in $(PNR_DIR)/$*/2_place.log"
-	@$(call pnr_environment,$*) $(if $(filter a2a_top,$*),BLOCK_LIBS=$(CURDIR)/$(VIEWS_DIR)/a2a_slice/a2a_slice_ss.lib) \
+	@$(call pnr_environment,$*) $(if $(filter a2a_top,$*),BLOCK_LIBS=$(CURDIR)/$(VIEWS_DIR)/a2a_slice/nominal/a2a_slice_ss.lib) \
 	  $(PNR) -exit flow/common/place.tcl > $(PNR_DIR)/$*/2_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/$*/2_place.log; exit 1; }
 	@grep -E '^(place|scan):' $(PNR_DIR)/$*/2_place.log

@@ -16,7 +16,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "a2a_slice"
 lef = "build/pnr/a2a_slice/a2a_slice.lef"
 gds = "build/pnr/a2a_slice/5_final.gds"
-lib = { slow = "build/views/a2a_slice/a2a_slice_ss.lib", typical = "build/views/a2a_slice/a2a_slice_tt.lib", fast = "build/views/a2a_slice/a2a_slice_ff.lib" }
+lib = { slow = "build/views/a2a_slice/nominal/a2a_slice_ss.lib", typical = "build/views/a2a_slice/nominal/a2a_slice_tt.lib", fast = "build/views/a2a_slice/nominal/a2a_slice_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -24,12 +24,3 @@ set_timing_derate -late 1.05 -net_delay
 # Derate the table SRAMs by 10%, since their Liberty has only a typical view
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-
-# Take the slices' delays as their views give them, since the views carry the slice's own derates
-# A session that writes the top's views reads the slice's nominal views instead, which take the
-# derates above as every other cell does.
-set slice_cells [get_lib_cells -quiet */a2a_slice]
-if {[llength $slice_cells] && !([info exists ::timing_views] && $::timing_views)} {
-  set_timing_derate -early 1.0 -cell_delay $slice_cells
-  set_timing_derate -late 1.0 -cell_delay $slice_cells
-}

@@ -28,8 +28,8 @@ read_spef $results_dir/5_final.spef
 
 # Write the corner's view without derates
 # The writer takes the constraints' derates into the setup and hold arcs but leaves every delay arc
-# at its nominal value. The top reads this copy when it writes its own views, so that no delay of a
-# slice is derated twice.
+# at its nominal value. The top reads this copy in its layout, sign-off and views under its own
+# derates, so that no delay of a slice is derated twice.
 set process [string tolower [dict get $corner_process $corner]]
 set nominal_dir [expr {[info exists ::env(NOMINAL_VIEWS_DIR)] ? $::env(NOMINAL_VIEWS_DIR) : "$views_dir/nominal"}]
 file mkdir $nominal_dir
