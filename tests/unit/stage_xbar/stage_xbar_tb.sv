@@ -574,10 +574,17 @@ module stage_xbar_tb;
   // Run every stream once a cycle
   always @(posedge clk) begin
     cycle++;
-    if (rst_n && directed != 0) begin
+    if (rst_n && directed == 1) begin
       watch_lead();
       for (int port = 0; port < 2; port++) begin
         directed_write(port);
+        directed_read(port);
+      end
+    end
+    if (rst_n && directed == 2) begin
+      watch_halves();
+      for (int port = 0; port < 2; port++) begin
+        lag_write(port);
         directed_read(port);
       end
     end
@@ -788,6 +795,194 @@ module stage_xbar_tb;
     close_check("read port 1 under two bursts on bank 0, lead held to 3, every read returned", errors_before);
   endtask
 
+  // Directed drive of the write_lag case
+  // The gather write's halves are followed at their grants, each half writing its beats in order.
+  int half_pending [2][2][$];
+  int half_last_cycle [2][2][$];
+  int read_on_done;
+  int watch_buffer;
+  int watch_odd_cycle;
+  int watch_even_cycle;
+  int race_reached;
+
+  function automatic logic [127:0] lag_beat(int buffer, int round);
+    return {16'h9e37, 8'(round), 8'(buffer), 32'h6b43a9b5 ^ 32'(round * 64 + buffer),
+            16'h2c71, 8'(buffer), 8'(round), 32'hd1e8c0f3 ^ 32'(round * 64 + buffer)};
+  endfunction
+
+  task automatic plan_chunk(int port, int first_cycle, int buffer, int round);
+    plan_write_cycle[port].push_back(first_cycle);
+    plan_write_item[port].push_back((round << 11) | (1 << 10) | (buffer << 4));
+  endtask
+
+  // Drive one write port from its plan and check each report against the halves' writes
+  // On write port 0 a report can start the transmit read of the chunk at once, as the slice would.
+  task automatic lag_write(int port);
+    if (w_valid[port] && w_ready[port]) begin
+      model_word[w_buf[port]][2 * w_beat[port]] = w_data[port][63:0];
+      model_word[w_buf[port]][2 * w_beat[port] + 1] = w_data[port][127:64];
+      for (int h = 0; h < 2; h++) begin
+        half_pending[port][h].push_back({w_last[port], w_buf[port], w_beat[port]});
+      end
+      if (w_last[port]) begin
+        done_expect[port].push_back({w_tag[port], 2'b00, w_buf[port]});
+      end
+      w_valid[port] <= 1'b0;
+      last_progress = cycle;
+    end
+
+    if (w_done_valid[port]) begin
+      if (done_expect[port].size() == 0) begin
+        report_error($sformatf("w%0d done without a chunk", port));
+      end else begin
+        int expect_entry;
+        int buffer;
+        expect_entry = done_expect[port].pop_front();
+        buffer = expect_entry & 63;
+        if (w_done_tag[port] != 8'(expect_entry >> 8)) begin
+          report_error($sformatf("w%0d done tag %0h, expected %0h", port, w_done_tag[port], expect_entry >> 8));
+        end
+        for (int h = 0; h < 2; h++) begin
+          if (half_last_cycle[port][h].size() == 0) begin
+            report_error($sformatf("w%0d done for buffer %0d before half %0d wrote its last beat", port, buffer, h));
+          end else if (half_last_cycle[port][h].pop_front() > cycle - 3) begin
+            report_error($sformatf("w%0d done for buffer %0d too soon after half %0d wrote its last beat", port,
+                                   buffer, h));
+          end
+        end
+        if (port == 0 && read_on_done != 0) begin
+          plan_read(0, cycle, buffer, 0);
+        end
+      end
+    end
+
+    if (!(w_valid[port] && !w_ready[port]) && plan_write_cycle[port].size() != 0 &&
+        plan_write_cycle[port][0] <= cycle) begin
+      int item;
+      void'(plan_write_cycle[port].pop_front());
+      item = plan_write_item[port].pop_front();
+      w_valid[port] <= 1'b1;
+      w_buf[port] <= 6'(item >> 4);
+      w_beat[port] <= 4'(item);
+      w_data[port] <= lag_beat((item >> 4) & 63, item >> 11);
+      w_last[port] <= item[10];
+      w_tag[port] <= {2'(item >> 11), 6'(item >> 4)};
+    end
+  endtask
+
+  // Follow the halves of both write ports at their grants
+  // Each grant writes the oldest beat its half holds, so the row is checked and the cycle of every
+  // last beat kept for the check of the reports. Grants are sampled here one cycle late and are
+  // noted in the cycle they were given. On the watched chunk, the cycle three after its odd half is
+  // the first in which a read started by a report on that half alone reaches the bank.
+  task automatic watch_halves();
+    logic [1:0]      grant;
+    logic [1:0][7:0] row;
+    int              seen;
+    seen = cycle - 1;
+    for (int port = 0; port < 2; port++) begin
+      grant = port == 0 ? u_dut.u_write0.half_grant : u_dut.u_write1.half_grant;
+      row = port == 0 ? u_dut.u_write0.half_row : u_dut.u_write1.half_row;
+      for (int h = 0; h < 2; h++) begin
+        if (grant[h]) begin
+          if (half_pending[port][h].size() == 0) begin
+            report_error($sformatf("w%0d half %0d written with no beat held", port, h));
+          end else begin
+            int entry;
+            int buffer;
+            entry = half_pending[port][h].pop_front();
+            buffer = (entry >> 4) & 63;
+            if (row[h] != {6'(buffer), 2'(entry >> 2)}) begin
+              report_error($sformatf("w%0d half %0d wrote row %0h for buffer %0d beat %0d", port, h, row[h], buffer,
+                                     entry & 15));
+            end
+            if (entry[10]) begin
+              half_last_cycle[port][h].push_back(seen);
+              if (port == 0 && buffer == watch_buffer) begin
+                if (h == 1) begin
+                  watch_odd_cycle = seen;
+                end else begin
+                  watch_even_cycle = seen;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // Note the race on bank 6 three cycles after the watched odd half
+    if (watch_odd_cycle >= 0 && seen == watch_odd_cycle + 3 &&
+        (watch_even_cycle < 0 || watch_even_cycle == seen) && u_dut.u_write0.half_request[0][3] &&
+        u_dut.gen_bank[6].u_arbiter.ahead[2][0]) begin
+      race_reached++;
+      $display("cycle %0d: write_lag, even half of buffer %0d still waits on bank 6 with the transmit read ahead",
+               seen, watch_buffer);
+    end
+  endtask
+
+  // Keep the even half of a gather chunk waiting on bank 6 after its odd half is written
+  // The bench starts the transmit read of a chunk in the cycle after write port 0 reports it. The
+  // fill writes every row of the race once, gives half 0 a last beat before the race, and leaves the
+  // gather write last in the round robin of banks 4 and 6. In the race, one-beat chunks 3 and 5 (even
+  // words on banks 4 and 6, odd words on banks 3 and 5) start at T and T + 1. The receive write and
+  // then the scatter read take bank 4 ahead of the even half of chunk 3, and bank 6 ahead of that of
+  // chunk 5. The odd half of chunk 5 is written at T + 2 and its even half at T + 6, and at T + 5 the
+  // transmit read would win bank 6. A port that reports chunk 5 on its odd half alone starts that
+  // read at T + 5, so it returns the fill's word.
+  // The schedule is fixed in cycles from the reset and the data are fixed patterns, so the case runs
+  // the same on every seed and simulator.
+  task automatic run_write_lag();
+    int errors_before;
+    int start;
+
+    errors_before = errors;
+    directed = 2;
+    read_on_done = 0;
+    watch_buffer = -1;
+    watch_odd_cycle = -1;
+    watch_even_cycle = -1;
+    race_reached = 0;
+
+    // Fill the rows of the race with the first round
+    start = cycle + 2;
+    $display("cycle %0d: write_lag, fill buffers 51, 61, 3 and 5", cycle);
+    plan_chunk(1, start, 51, 0);
+    plan_chunk(1, start, 61, 0);
+    plan_chunk(0, start + 6, 3, 0);
+    plan_chunk(0, start + 6, 5, 0);
+    wait_directed("write_lag fill", 64);
+
+    // Race the transmit read against the even half of chunk 5
+    read_on_done = 1;
+    watch_buffer = 5;
+    start = cycle + 2;
+    $display("cycle %0d: write_lag, gather chunks 3 and 5 from cycle %0d", cycle, start);
+    plan_chunk(0, start, 3, 1);
+    plan_chunk(0, start + 1, 5, 1);
+    plan_chunk(1, start, 52, 1);
+    plan_chunk(1, start + 3, 54, 1);
+    plan_read(1, start + 2, 51, 0);
+    plan_read(1, start + 5, 61, 0);
+    wait_directed("write_lag race", 64);
+    read_on_done = 0;
+    $display("cycle %0d: write_lag, buffer 5 odd half written at cycle %0d, even half at cycle %0d", cycle,
+             watch_odd_cycle, watch_even_cycle);
+    if (race_reached == 0) begin
+      report_error("write_lag never held the even half of buffer 5 on bank 6 behind the transmit read");
+    end
+
+    // Read back every row written in the race
+    plan_read(0, cycle, 3, 0);
+    plan_read(0, cycle, 5, 0);
+    plan_read(1, cycle, 52, 0);
+    plan_read(1, cycle, 54, 0);
+    wait_directed("write_lag read-back", 64);
+    directed = 0;
+    close_check("transmit read on each gather report, even half of buffer 5 held on bank 6, every read returned",
+                errors_before);
+  endtask
+
   // Phases
   initial begin
     string test;
@@ -854,6 +1049,9 @@ module stage_xbar_tb;
       finish_run();
     end else if (test == "read_lead") begin
       run_read_lead();
+      finish_run();
+    end else if (test == "write_lag") begin
+      run_write_lag();
       finish_run();
     end else if (test != "xbar") begin
       report_error($sformatf("unknown test %s", test));

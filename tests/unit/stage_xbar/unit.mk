@@ -8,9 +8,10 @@ STAGE_XBAR_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ
 STAGE_XBAR_SEEDS ?= 1 2 3
 STAGE_XBAR_STUCK := stage_xbar_tb.u_dut.gen_bank[5].u_bank.u_sram.u_macro
 
-.PHONY: stage_xbar_unit stage_xbar_sim stage_xbar_read_lead stage_xbar_bist_fault stage_xbar_verilator
+.PHONY: stage_xbar_unit stage_xbar_sim stage_xbar_read_lead stage_xbar_write_lag stage_xbar_bist_fault \
+  stage_xbar_verilator
 
-stage_xbar_unit: stage_xbar_sim stage_xbar_read_lead stage_xbar_bist_fault stage_xbar_verilator
+stage_xbar_unit: stage_xbar_sim stage_xbar_read_lead stage_xbar_write_lag stage_xbar_bist_fault stage_xbar_verilator
 	@echo "stage_xbar unit: every run passed"
 
 # Run the crossbar test at each seed
@@ -39,6 +40,19 @@ stage_xbar_read_lead:
 	grep -E '^(PASS|FAIL|ERROR|RESULT)' $(STAGE_XBAR_DIR)/read_lead.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^RESULT PASS' $(STAGE_XBAR_DIR)/read_lead.log; then \
 	  echo "stage_xbar unit: read_lead failed, see $(STAGE_XBAR_DIR)/read_lead.log"; exit 1; \
+	fi
+
+# Hold the gather write's even half on bank 6 and start each transmit read at the write's report
+stage_xbar_write_lag:
+	@mkdir -p $(STAGE_XBAR_DIR)
+	@test -f $(STAGE_XBAR_CELLS) || { echo "missing clock gate cell model $(STAGE_XBAR_CELLS)"; exit 1; }
+	@echo "stage_xbar unit: simulator, test write_lag"
+	@$(SIM) sim -f $(STAGE_XBAR_FILES) $(STAGE_XBAR_CELLS) --top stage_xbar_tb --seed 1 +test=write_lag \
+	  > $(STAGE_XBAR_DIR)/write_lag.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|RESULT)' $(STAGE_XBAR_DIR)/write_lag.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESULT PASS' $(STAGE_XBAR_DIR)/write_lag.log; then \
+	  echo "stage_xbar unit: write_lag failed, see $(STAGE_XBAR_DIR)/write_lag.log"; exit 1; \
 	fi
 
 # Give bank 5 a stuck bit and expect BIST to flag that bank alone
@@ -74,4 +88,11 @@ stage_xbar_verilator:
 	grep -E '^(PASS|FAIL|ERROR|RESULT)' $(STAGE_XBAR_DIR)/verilator_read_lead.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^RESULT PASS' $(STAGE_XBAR_DIR)/verilator_read_lead.log; then \
 	  echo "stage_xbar unit: Verilator run of read_lead failed"; exit 1; \
+	fi
+	@echo "stage_xbar unit: Verilator run, test write_lag"
+	@$(STAGE_XBAR_DIR)/verilator/stage_xbar_tb +test=write_lag > $(STAGE_XBAR_DIR)/verilator_write_lag.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|RESULT)' $(STAGE_XBAR_DIR)/verilator_write_lag.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESULT PASS' $(STAGE_XBAR_DIR)/verilator_write_lag.log; then \
+	  echo "stage_xbar unit: Verilator run of write_lag failed"; exit 1; \
 	fi
