@@ -5,6 +5,7 @@ PNR ?= laypnr
 SIM ?= poppy
 EQCHECK ?= eqcheck
 VIEWER ?= openroad
+TIMER ?= openroad -no_splash -no_init -threads 1
 SIGNOFF ?= signoff
 
 THREADS ?= 4
