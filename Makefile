@@ -8,6 +8,7 @@ include flow/backend.mk
 include flow/ci.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/power.mk
 include tb/bench.mk
 include tb/timed.mk
 include model/murphi/model.mk
