@@ -1,7 +1,8 @@
 // Two-entry port skid register
 
 module port_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int GATE_BITS = 48
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,13 +17,15 @@ module port_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int GATES = (WIDTH + GATE_BITS - 1) / GATE_BITS;
+
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             take;
   logic             advance;
   logic             spare_valid_next;
-  logic             out_clk;
-  logic             spare_clk;
+  logic             out_load;
+  logic             spare_load;
 
   assign take = in_valid && in_ready;
   assign advance = !out_valid || out_ready;
@@ -44,27 +47,39 @@ module port_skid #(
     end
   end
 
-  // Gate the data entries, and load the output entry whenever it may move
-  clock_gate u_out_gate (
-    .clk_in      (clk),
-    .enable      (advance),
-    .test_enable (test_se),
-    .clk_out     (out_clk)
-  );
+  // Load an entry only with a new word
+  assign out_load = advance && (spare_valid || take);
+  assign spare_load = take && !advance;
 
-  clock_gate u_spare_gate (
-    .clk_in      (clk),
-    .enable      (!spare_valid),
-    .test_enable (test_se),
-    .clk_out     (spare_clk)
-  );
+  // Gate the entries in groups of GATE_BITS bits, each gate near the flops it feeds
+  for (genvar g = 0; g < GATES; g++) begin : g_gate
+    localparam int LSB = g * GATE_BITS;
+    localparam int BITS = (WIDTH - LSB < GATE_BITS) ? WIDTH - LSB : GATE_BITS;
 
-  always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
-  end
+    logic out_clk;
+    logic spare_clk;
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+    clock_gate u_out_gate (
+      .clk_in      (clk),
+      .enable      (out_load),
+      .test_enable (test_se),
+      .clk_out     (out_clk)
+    );
+
+    clock_gate u_spare_gate (
+      .clk_in      (clk),
+      .enable      (spare_load),
+      .test_enable (test_se),
+      .clk_out     (spare_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data[LSB +: BITS] <= spare_valid ? spare_data[LSB +: BITS] : in_data[LSB +: BITS];
+    end
+
+    always_ff @(posedge spare_clk) begin
+      spare_data[LSB +: BITS] <= in_data[LSB +: BITS];
+    end
   end
 
 endmodule

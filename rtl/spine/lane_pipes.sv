@@ -119,8 +119,7 @@ module lane_pipes
 
     // Gather data into slice s
     skid_reg #(
-      .WIDTH      (GD_W),
-      .EARLY_GATE (1'b1)
+      .WIDTH (GD_W)
     ) u_gd (
       .clk       (clk),
       .test_se   (test_se),
@@ -136,8 +135,7 @@ module lane_pipes
 
     // Host writes from slice s
     skid_reg #(
-      .WIDTH      (WR_W),
-      .EARLY_GATE (1'b1)
+      .WIDTH (WR_W)
     ) u_wr (
       .clk       (clk),
       .test_se   (test_se),
@@ -157,8 +155,7 @@ module lane_pipes
     logic tx_last;
 
     skid_reg #(
-      .WIDTH      (NET_W),
-      .EARLY_GATE (1'b1)
+      .WIDTH (NET_W)
     ) u_tx (
       .clk       (clk),
       .test_se   (test_se),
@@ -243,8 +240,7 @@ module lane_pipes
   end
 
   skid_reg #(
-    .WIDTH      (GQ_W),
-    .EARLY_GATE (1'b1)
+    .WIDTH (GQ_W)
   ) u_gq (
     .clk       (clk),
     .test_se   (test_se),
@@ -373,8 +369,7 @@ module lane_pipes
   end
 
   skid_reg #(
-    .WIDTH      (CR_W),
-    .EARLY_GATE (1'b1)
+    .WIDTH (CR_W)
   ) u_crout (
     .clk       (clk),
     .test_se   (test_se),

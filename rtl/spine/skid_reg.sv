@@ -2,7 +2,7 @@
 
 module skid_reg #(
   parameter int WIDTH = 8,
-  parameter bit EARLY_GATE = 1'b0
+  parameter int GATE_BITS = 48
 ) (
   input  logic             clk,
   input  logic             test_se,
@@ -16,6 +16,8 @@ module skid_reg #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int GATES = (WIDTH + GATE_BITS - 1) / GATE_BITS;
+
   logic             main_valid;
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
@@ -24,6 +26,8 @@ module skid_reg #(
   logic             main_free;
   logic             main_valid_next;
   logic             spare_valid_next;
+  logic             main_load;
+  logic             spare_load;
 
   assign take = in_valid && in_ready;
   assign give = out_valid && out_ready;
@@ -56,51 +60,42 @@ module skid_reg #(
     end
   end
 
-  // Gate the data banks, the main one when it is empty or hands on its word
-  // Where out_ready comes from a pin or another block, the main gate opens on registered state
-  // alone and the main bank holds its word by a feedback path. Such a gate sits high in the
-  // clock tree, where a pin-to-enable path cannot reach it in the period.
-  logic main_clk;
-  logic spare_clk;
-  logic main_enable;
-  logic main_load;
+  // Load a bank only with a new word
+  assign main_load = main_free && (spare_valid || take);
+  assign spare_load = take && !main_free;
 
-  if (EARLY_GATE) begin : g_early_gate
-    assign main_enable = !main_valid || out_valid;
-  end else begin : g_late_gate
-    assign main_enable = main_free;
-  end
+  // Gate each bank in groups of GATE_BITS bits
+  // The enables depend on in_valid and out_ready, which can come from pins or another block.
+  // A gate for a few dozen flops sits one buffer above its leaves, which leaves those paths
+  // most of the period.
+  for (genvar g = 0; g < GATES; g++) begin : g_gate
+    localparam int LSB = g * GATE_BITS;
+    localparam int BITS = (WIDTH - LSB < GATE_BITS) ? WIDTH - LSB : GATE_BITS;
 
-  assign main_load = main_free;
+    logic main_clk;
+    logic spare_clk;
 
-  clock_gate u_main_gate (
-    .clk_in      (clk),
-    .enable      (main_enable),
-    .test_enable (test_se),
-    .clk_out     (main_clk)
-  );
+    clock_gate u_main_gate (
+      .clk_in      (clk),
+      .enable      (main_load),
+      .test_enable (test_se),
+      .clk_out     (main_clk)
+    );
 
-  clock_gate u_spare_gate (
-    .clk_in      (clk),
-    .enable      (!spare_valid),
-    .test_enable (test_se),
-    .clk_out     (spare_clk)
-  );
+    clock_gate u_spare_gate (
+      .clk_in      (clk),
+      .enable      (spare_load),
+      .test_enable (test_se),
+      .clk_out     (spare_clk)
+    );
 
-  if (EARLY_GATE) begin : g_hold_main
     always_ff @(posedge main_clk) begin
-      if (main_load) begin
-        out_data <= spare_valid ? spare_data : in_data;
-      end
+      out_data[LSB +: BITS] <= spare_valid ? spare_data[LSB +: BITS] : in_data[LSB +: BITS];
     end
-  end else begin : g_load_main
-    always_ff @(posedge main_clk) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-  end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+    always_ff @(posedge spare_clk) begin
+      spare_data[LSB +: BITS] <= in_data[LSB +: BITS];
+    end
   end
 
 endmodule
