@@ -171,9 +171,22 @@ module rx_window
     end
   end
 
+  // Gate each peer's row, base and credit count, opening only on a cycle that changes them
+  logic [PEERS-1:0] peer_clk;
+
+  for (genvar p = 0; p < PEERS; p++) begin : gen_peer_gate
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (!rst_n || op_start || move[p] || (result_accept && result_peer == LPEER_W'(p)) ||
+                    (return_load && load[p])),
+      .test_enable (test_se),
+      .clk_out     (peer_clk[p])
+    );
+  end
+
   // Set arrival bits and move bases over arrived chunks, one a cycle
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PEERS; p++) begin
+  for (genvar p = 0; p < PEERS; p++) begin : gen_peer
+    always_ff @(posedge peer_clk[p]) begin
       if (!rst_n || op_start) begin
         row[p] <= '0;
         base[p] <= '0;
@@ -205,10 +218,12 @@ module rx_window
 
   assign return_load = return_any && (!co_valid || co_ready);
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PEERS; p++) begin
-      logic [CREDIT_W-1:0] kept;
-      kept = (return_load && load[p]) ? '0 : pending[p];
+  for (genvar p = 0; p < PEERS; p++) begin : gen_pending
+    logic [CREDIT_W-1:0] kept;
+
+    assign kept = (return_load && load[p]) ? '0 : pending[p];
+
+    always_ff @(posedge peer_clk[p]) begin
       if (!rst_n) begin
         pending[p] <= '0;
       end else if (op_start) begin

@@ -3,6 +3,7 @@
 module stage_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_se,
   input  logic        test_mbist_mode,
 
   input  logic        req_valid,
@@ -46,6 +47,10 @@ module stage_bank (
   logic        clear_read;
   logic        mismatch;
 
+  logic        request_clk;
+  logic        read_clk;
+  logic        accessed;
+
   // Capture the granted access at C0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,8 +60,15 @@ module stage_bank (
     end
   end
 
-  // Take the request fields every cycle, since the SRAM ignores them without an access
-  always_ff @(posedge clk) begin
+  // Load the request fields only with a request
+  clock_gate u_request_gate (
+    .clk_in      (clk),
+    .enable      (req_valid),
+    .test_enable (test_se),
+    .clk_out     (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     bank_write <= req_write;
     bank_addr <= req_addr;
     bank_wdata <= req_wdata;
@@ -96,8 +108,23 @@ module stage_bank (
     .rdata  (sram_rdata)
   );
 
-  // Register read data at C2
+  // Register read data at C2, only after an access, since the SRAM's output holds between accesses
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accessed <= 1'b0;
+    end else begin
+      accessed <= sram_enable;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk_in      (clk),
+    .enable      (accessed),
+    .test_enable (test_se),
+    .clk_out     (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_data <= sram_rdata;
   end
 

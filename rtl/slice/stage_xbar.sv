@@ -204,6 +204,7 @@ module stage_xbar
     stage_bank u_bank (
       .clk             (clk),
       .rst_n           (rst_n),
+      .test_se         (test_se),
       .test_mbist_mode (test_mbist_mode),
       .req_valid       (access_valid),
       .req_write       (access_write),

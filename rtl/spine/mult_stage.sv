@@ -5,6 +5,7 @@ module mult_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_se,
   input  logic             in_valid,
   input  logic [23:0]      in_chunk,
   input  logic [31:0]      in_stride,
@@ -25,8 +26,17 @@ module mult_stage #(
   logic [15:0]      s1_product5;
   logic [47:0]      s1_base;
   logic [CTX_W-1:0] s1_ctx;
+  logic             s1_clk;
 
-  always_ff @(posedge clk) begin
+  // Load each stage only with a valid operand
+  clock_gate u_s1_gate (
+    .clk_in      (clk),
+    .enable      (in_valid),
+    .test_enable (test_se),
+    .clk_out     (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_product0 <= in_chunk[7:0] * in_stride[15:0];
     s1_product1 <= in_chunk[7:0] * in_stride[31:16];
     s1_product2 <= in_chunk[15:8] * in_stride[15:0];
@@ -42,15 +52,32 @@ module mult_stage #(
   logic [47:0]      s2_product;
   logic [47:0]      s2_base;
   logic [CTX_W-1:0] s2_ctx;
+  logic             s2_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_s2_gate (
+    .clk_in      (clk),
+    .enable      (s1_valid),
+    .test_enable (test_se),
+    .clk_out     (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_product <= {24'd0, s1_product0} + {8'd0, s1_product1, 16'd0} + {16'd0, s1_product2, 8'd0} + {s1_product3, 24'd0} + {8'd0, s1_product4, 16'd0} + {s1_product5, 32'd0};
     s2_base <= s1_base;
     s2_ctx <= s1_ctx;
   end
 
   // Add the base
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk_in      (clk),
+    .enable      (s2_valid),
+    .test_enable (test_se),
+    .clk_out     (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_addr <= s2_base + s2_product;
     out_ctx <= s2_ctx;
   end

@@ -369,6 +369,7 @@ module walker
   ) u_mult (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_se   (test_se),
     .in_valid  (job_done),
     .in_chunk  (ret_tag.chunk),
     .in_stride (stride_q),
@@ -390,7 +391,17 @@ module walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the scatter address only with a result
+  logic sr_clk;
+
+  clock_gate u_sr_gate (
+    .clk_in      (clk),
+    .enable      (res_valid),
+    .test_enable (test_se),
+    .clk_out     (sr_clk)
+  );
+
+  always_ff @(posedge sr_clk) begin
     sr_addr <= res_addr;
   end
 
