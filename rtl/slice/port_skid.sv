@@ -2,7 +2,8 @@
 
 module port_skid #(
   parameter int WIDTH = 8,
-  parameter int GATE_BITS = 48
+  parameter int GATE_BITS = 48,
+  parameter bit STALLS = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -31,18 +32,33 @@ module port_skid #(
   assign advance = !out_valid || out_ready;
 
   // Park a beat in the spare entry while the output stalls
-  assign spare_valid_next = advance ? 1'b0 : (spare_valid || take);
+  // Where the consumer never stalls (STALLS = 0), the spare entry is left out, since its gate
+  // would never open.
+  if (STALLS) begin : g_spare_state
+    assign spare_valid_next = advance ? 1'b0 : (spare_valid || take);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare_valid <= 1'b0;
+      end else begin
+        spare_valid <= spare_valid_next;
+      end
+    end
+  end else begin : g_no_spare
+    assign spare_valid_next = 1'b0;
+    assign spare_valid = 1'b0;
+
+    never_stalls: assert property (@(posedge clk) disable iff (!rst_n) out_ready);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       if (advance) begin
         out_valid <= spare_valid || take;
       end
-      spare_valid <= spare_valid_next;
       in_ready <= !spare_valid_next;
     end
   end
@@ -57,7 +73,6 @@ module port_skid #(
     localparam int BITS = (WIDTH - LSB < GATE_BITS) ? WIDTH - LSB : GATE_BITS;
 
     logic out_clk;
-    logic spare_clk;
 
     clock_gate u_out_gate (
       .clk_in      (clk),
@@ -66,19 +81,25 @@ module port_skid #(
       .clk_out     (out_clk)
     );
 
-    clock_gate u_spare_gate (
-      .clk_in      (clk),
-      .enable      (spare_load),
-      .test_enable (test_se),
-      .clk_out     (spare_clk)
-    );
-
     always_ff @(posedge out_clk) begin
       out_data[LSB +: BITS] <= spare_valid ? spare_data[LSB +: BITS] : in_data[LSB +: BITS];
     end
 
-    always_ff @(posedge spare_clk) begin
-      spare_data[LSB +: BITS] <= in_data[LSB +: BITS];
+    if (STALLS) begin : g_spare
+      logic spare_clk;
+
+      clock_gate u_spare_gate (
+        .clk_in      (clk),
+        .enable      (spare_load),
+        .test_enable (test_se),
+        .clk_out     (spare_clk)
+      );
+
+      always_ff @(posedge spare_clk) begin
+        spare_data[LSB +: BITS] <= in_data[LSB +: BITS];
+      end
+    end else begin : g_no_spare
+      assign spare_data[LSB +: BITS] = '0;
     end
   end
 

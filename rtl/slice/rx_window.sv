@@ -186,17 +186,23 @@ module rx_window
 
   // Set arrival bits and move bases over arrived chunks, one a cycle
   for (genvar p = 0; p < PEERS; p++) begin : gen_peer
+    logic [CPP-1:0]     peer_row;
+    logic [CHUNK_W-1:0] peer_base;
+
     always_ff @(posedge peer_clk[p]) begin
       if (!rst_n || op_start) begin
-        row[p] <= '0;
-        base[p] <= '0;
+        peer_row <= '0;
+        peer_base <= '0;
       end else if (move[p]) begin
-        row[p] <= {1'b0, row[p][CPP-1:1]};
-        base[p] <= base[p] + 1'b1;
+        peer_row <= {1'b0, peer_row[CPP-1:1]};
+        peer_base <= peer_base + 1'b1;
       end else if (result_accept && result_peer == LPEER_W'(p)) begin
-        row[p][result_offset] <= 1'b1;
+        peer_row[result_offset] <= 1'b1;
       end
     end
+
+    assign row[p] = peer_row;
+    assign base[p] = peer_base;
   end
 
   // Count credits to return, handing the count to the output register
@@ -220,20 +226,23 @@ module rx_window
 
   for (genvar p = 0; p < PEERS; p++) begin : gen_pending
     logic [CREDIT_W-1:0] kept;
+    logic [CREDIT_W-1:0] count;
 
-    assign kept = (return_load && load[p]) ? '0 : pending[p];
+    assign kept = (return_load && load[p]) ? '0 : count;
 
     always_ff @(posedge peer_clk[p]) begin
       if (!rst_n) begin
-        pending[p] <= '0;
+        count <= '0;
       end else if (op_start) begin
-        pending[p] <= FULL;
+        count <= FULL;
       end else if (move[p] && kept != '1) begin
-        pending[p] <= kept + 1'b1;
+        count <= kept + 1'b1;
       end else begin
-        pending[p] <= kept;
+        count <= kept;
       end
     end
+
+    assign pending[p] = count;
   end
 
   always_ff @(posedge clk) begin

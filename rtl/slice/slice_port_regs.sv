@@ -219,8 +219,11 @@ module slice_port_regs
     .out_data  ({core_rx_tlast, core_rx_tuser, core_rx_tdata})
   );
 
-  // Gather work
-  port_skid #(.WIDTH(GW_W)) u_gw (
+  // Gather work, which the gather unit takes on every cycle
+  port_skid #(
+    .WIDTH  (GW_W),
+    .STALLS (1'b0)
+  ) u_gw (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_se   (test_se),
