@@ -21,6 +21,26 @@ if {[catch {
     report_checks -path_delay $side -format end -group_path_count 10 -endpoint_path_count 1
     report_checks -path_delay $side -digits 1 -fields {slew cap fanout}
   }
+
+  # Report the worst setup slack at the clock gates' enables, the skid registers' gates apart
+  foreach {label pattern} {"clock gate enables" *u_icg/ENA "skid gate enables" *g_gate*u_icg/ENA} {
+    set worst ""
+    set count 0
+    foreach pin [get_pins -quiet -hierarchical $pattern] {
+      # The property is in the SDC's unit, ps
+      set slack [get_property $pin slack_max]
+      incr count
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name $pin]]
+      }
+    }
+    if {$count == 0} {
+      check "$label $mode $corner" 0 "no pin matches $pattern"
+    } else {
+      puts [format "flat: REPORTED %s setup %s %s: worst %.1f ps at %s, over %d pins" $label $mode $corner \
+        [lindex $worst 0] [lindex $worst 1] $count]
+    }
+  }
 } message]} {
   puts "flat: FAIL $::env(LEVEL) could not be timed: $message"
   incr failures
