@@ -466,7 +466,7 @@ top's setup repair aims 15 ps above zero for that reason. The release figures
 of both are in the README, section Targets and results.
 
 The top's IR drop analysis takes each slice as one instance that draws the
-slice's power (37 mW at full rate) through its M5 supply pins, and it places
+slice's power (31 mW on the workload) through its M5 supply pins, and it places
 that current at nodes on the pins at the slice's centre height rather than
 under the slice's cells. Its drop at the slices therefore depends on the grid
 around that line, and the slice's own analysis, fed over its pins, adds the

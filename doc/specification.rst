@@ -267,7 +267,8 @@ host read request.
 
 The lane skid registers keep every ready and valid at the pins in a flop of its
 own, so that the port reset and the BIST hold reach the pins directly. They are
-also the largest part of the spine (section Planned sizes).
+also the largest part of the spine (section Planned sizes), and each of their
+banks loads only on a cycle that brings it a word (section Clock gating).
 
 Sizes and margins
 =================
@@ -489,6 +490,12 @@ cells. The register names of the synthesized netlist give the flops by unit.
    * - Total
      - 10,384
 
+The clock gating of release 1.3 (section Clock gating) changed both netlists.
+The slice now synthesizes to 31,174 cells with 10,885 flops and 210 clock
+gates, and the spine to 29,927 cells with 10,384 flops and 202 clock gates,
+since the skid registers' hold multiplexers and the gather work port's unused
+spare entry are gone. The outlines stay as derived from the figures above.
+
 The lane skid registers hold two words for each of the 2,600 bits of the
 sixteen host and network lanes, and together with the slice walkers'
 registers and the port-facing skid registers of ``host_gq`` and
@@ -608,6 +615,54 @@ scan flop takes its D input, and its negative run, in which one flop's scan
 enable is held low, fails as it must. What ``shift`` times is the chains
 themselves, including the lockup latch between the ``apb_clk`` head of spine
 chain 0 and its ``core_clk`` flops.
+
+Clock gating
+------------
+
+Registers that hold a word between events sit behind ICG cells, instantiated
+in the RTL through ``clock_gate`` with their SE input on ``test_se``. A gate
+opens only on a cycle in which its registers take a new value, so the workload
+clocks no register without work in these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Gate opens when
+   * - Skid register main entry (``skid_reg``, ``port_skid``)
+     - the entry is free or hands on its word, and a word comes from the
+       spare entry or the input
+   * - Skid register spare entry
+     - a word arrives while the main entry stays full
+   * - Staging bank request fields
+     - a requester asks for the bank
+   * - Staging bank read data
+     - the SRAM was accessed on the cycle before, by a registered flag
+   * - Receive window row, base and credit count of a peer
+     - reset, operation start, a base move, an arrival or a credit return
+       for that peer
+   * - Walker multiplier stages and scatter address
+     - the stage's operand is valid
+   * - Staging port entries, gather and stager metadata, chunk counts,
+       scatter slots and the slice walkers' state
+     - their own write enables, as before release 1.3
+
+The skid enables depend on ``in_valid`` and ``out_ready``, which come from the
+pins or from the other level. Each skid bank is therefore gated in groups of
+48 bits, with each gate placed beside its flops one buffer above them, so that
+the gate's clock arrives almost with the flops' and the enable has most of the
+period. A gate high in the tree sees its clock earlier by the delay of the
+tree below it. The worst of these enable paths is in the README, section Targets and results. The
+data and ready of a skid register are unchanged at every cycle in which its
+valid is high, and its ready and valid stay in flops of their own.
+
+Registers that change on most cycles, such as the pipeline registers of the
+staging ports and the table and gather request paths, stay on the free clock.
+The SRAMs are clocked every cycle and take their chip enable from the
+requests. The SRAM model charges every clock edge, so gating an idle SRAM's
+clock would lower the modelled power without a matching saving in a real
+memory, whose read and write energy comes with the enable.
 
 Resets
 ------
@@ -850,8 +905,9 @@ pitch and M7 straps at a 20 um pitch (one VDD and one VSS strap in every
 20 um), and it joins the slices' M5 supply pins from M6. Over the slices and
 the channel between them, seven more M7 pairs stand in every 20 um, so that a
 pair stands every 2.5 um there, except within 15 um of the slices' pin edges,
-where the top's nets reach the slice pins. The slices draw 148 of the top's
-182 mW, and the spine and the margins keep the 20 um pitch because their lanes
+where the top's nets reach the slice pins. The slices drew 148 of the top's
+182 mW when the grid was planned (125 of 149 mW since release 1.3's clock
+gating), and the spine and the margins keep the 20 um pitch because their lanes
 and pins need the M7 tracks. The top's supply pins are all its M7 straps.
 
 The rails stop at a macro's halo, so a cell between the halo and the last M5
@@ -871,6 +927,14 @@ the README, section Targets and results, and the Runs record, sections IR drop
 at the integration feed, IR drop, third attempt and IR drop, fourth attempt.
 ``make ir-sum`` adds the slice's own drop to the top's drop at each slice and
 holds the sum to 3% a rail.
+
+On the sign-off's workload at TT the top draws 149.3 mW: 31.3 mW in each
+slice, of which the eight staging SRAMs are charged 24.0 mW by their model, and
+24.2 mW in the spine, of which the two table SRAMs are charged 6.0 mW. Outside
+the SRAMs that is 47.3 mW, against 78.6 mW before the clock gating of release
+1.3 (section Clock gating). The breakdown by unit and group is made by
+``make power-breakdown`` and kept in the Runs record, section Workload power
+recovery.
 
 Static IR drop is limited to 3% per rail. Because the drops of the two levels
 add, the specification's limits give 1% to the slice and 2% to the top (7 mV
