@@ -56,3 +56,212 @@ empty, so it captures the input word on nearly every cycle, and the main bank lo
 free. The staging bank collars take the request fields and the read data every cycle, the walker's
 multiplier clocks its three stages every cycle, and the receive window clocks every peer's row,
 base and credit count every cycle, although each changes only on an event.
+
+Changes
+-------
+
+Each change is a clock enable, plus one register that holds the staging bank's access flag; none
+changes a pipeline's depth, where a port's ready or valid is registered, or an SRAM's clocking, so
+none is an architecture change under the design review's rule. The commits name the report lines
+above.
+
+* Skid registers (``skid_reg`` in the spine, ``port_skid`` in the slice). The main bank loads when
+  it is free and a word comes from the spare entry or the input, and the spare bank when a word
+  arrives while the main bank stays full. These enables depend on ``in_valid`` and ``out_ready``,
+  which come from pins or from the other level. The old gates opened on registered state alone,
+  because one gate for a whole bank sat high in the clock tree, where such a path could not reach
+  it. Each bank now has a gate for every 48 bits, which the tree builder puts one buffer above its
+  flops, so that the gate's clock comes almost with the flops' and the enable keeps most of the
+  period. The early-gate form and its hold multiplexers are gone. Ready and valid stay in flops of
+  their own, so the port reset and the BIST hold still reach the pins.
+* Staging bank collars. The request fields load only with a request, and the read data only on
+  the cycle after an access, from a registered access flag. The SRAM's output changes only on an
+  access, so the read data register holds what it held before.
+* Receive window. Each peer's row, base and credit count get a gate that opens on reset, the
+  operation start, a base move, an arrival or a credit return for that peer.
+* Walker multiplier. Each stage loads only with a valid operand, and the scatter address only
+  with a result.
+* Gather work port. The gather unit takes work on every cycle, so the exact spare enable of this
+  port was a constant 0 and left 38 registers with no clock in any functional mode. ``port_skid``
+  leaves the spare entry out with ``STALLS = 0`` and asserts that the consumer stays ready.
+
+Every new gate is an ICG with its SE input on ``test_se``.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice
+     - Spine
+     - Slack, layout flow, SS
+     - Outcome
+   * - Skid enables alone
+     - 34.351 mW
+     - 24.288 mW
+     - slice +36.0 ps, top +22.5 ps
+     - kept
+   * - Plus collars, window and multiplier
+     - 31.434 mW
+     - 22.451 mW
+     - slice +21.9 ps, top +30.0 ps
+     - slice sign-off failed ``rtl``, ``constrained`` and ``drc``
+   * - Window state in registers, gather work port without spare
+     - 31.269 mW
+     - see below
+     - slice +41.4 ps, top +16.8 ps
+     - slice SIGNOFF PASS
+
+The power figures are the sign-off's, from runs of its power check alone on each layout. Every
+attempt paid. The second run's slice sign-off failed three checks. Its receive window wrote each
+peer's state from a block of its own into one array, which the RTL reader took for a memory, so
+``rtl`` could not read the RTL (``$mem_v2``) and the mutant prover could not model it. The gather
+work port's spare bank had a gate held shut, and ``constrained`` found 17 scan inputs behind its
+registers untimed in every mode, while the project's clock check found 38 clock pins with no
+arrival. ``drc`` found one V0.M1.AUX.3 marker at (70.28, 112.72) um on the M1 pin of an AO21x1,
+in the 50 windows that the deck ran; the next layout, from the fixed RTL, had none there.
+
+Breakdown after the changes
+---------------------------
+
+The whole sign-off runs of both levels on the layouts of commit 3d0d6dc give these tables in
+power_1.3.txt. The slice's run gave SIGNOFF PASS. The top's run passed its power check and every
+other group that ended before this session's runs stopped; its routing, parasitics, timing and
+constraint groups had not ended (README, section Releases). The main lines, in mW:
+
+.. code-block:: text
+
+   a2a_slice              flops  clock tree  flop clock pins   data   SRAM   total
+   port skids              1427       0.077            0.135  0.438  0.000   0.655
+   staging bank collars    1320       0.327            0.418  0.832 23.996  25.579
+   receive window          1563       0.125            0.055  0.031  0.000   0.222
+   transmit packer          974       0.216            0.901  0.197  0.000   1.319
+   clock trunk, shared        0       1.299            0.000  0.000  0.000   1.301
+   total                  10885       2.290            2.580  2.350 23.996  31.269
+
+   spine                  flops  clock tree  flop clock pins   data   SRAM   total
+   lane skid registers     5201       1.421            1.242  6.163  0.000   8.846
+   buffers into the slices    0       0.096            0.000  1.865  0.000   1.982
+   clock trunk, shared        0       2.028            0.000  0.000  0.000   2.032
+   walker multiplier        460       0.070            0.105  0.099  0.000   0.282
+   table store              432       0.101            0.452  0.138  5.977   6.668
+   total                  10385       4.093            3.652 10.409  5.977  24.212
+
+The top's figure is the spine's plus each slice's own run, as the sign-off counts it.
+
+.. list-table:: Workload power at TT outside the SRAMs, mW
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - Commit 3d0d6dc
+     - Change
+   * - Slice, each
+     - 12.981
+     - 7.273
+     - -44.0%
+   * - Spine
+     - 26.704
+     - 18.235
+     - -31.7%
+   * - Top (spine and four slices)
+     - 78.628
+     - 47.327
+     - -39.8%
+   * - Top, clock tree
+     - 21.403
+     - 13.253
+     -
+   * - Top, flop clock pins
+     - 32.212
+     - 13.972
+     -
+   * - Top, data
+     - 24.710
+     - 19.809
+     -
+   * - Top, leakage
+     - 0.303
+     - 0.293
+     -
+
+The SRAM figures are unchanged (23.996 mW a slice, 5.977 mW in the tables). No SRAM's clocking
+changed, and no saving is claimed on the SRAMs: the staging bank's read data register is gated,
+not the SRAM. The whole top at TT goes from 180.59 to 149.29 mW.
+
+The enable paths of the skid gates come from pins or from the other level. Flat timing across
+both levels (``make checks``, SS, func) reads their worst setup slack as 14.0 ps, at the spare
+gate of the spine's transmit lane 2 (``u_spine.u_lane_pipes.g_lane[2].u_tx.g_gate[1]``), which is
+also the top's worst path; the slice's own worst enable is 46.6 ps, at its receive port's output
+gate. At FF they read 199.5 ps and 187.7 ps.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2
+     - Commit 3d0d6dc
+   * - Slice, synthesis
+     - 31,667 cells, 10,916 flops, 156 clock gates
+     - 31,174 cells, 10,885 flops, 210 clock gates
+   * - Slice, placed (no fill or taps)
+     - 40,167
+     - 40,129
+   * - Spine, synthesis
+     - 31,684 cells, 10,384 flops, 108 clock gates
+     - 29,927 cells, 10,384 flops, 202 clock gates
+   * - Spine, placed (no fill or taps)
+     - 55,491, of which 10,859 hold buffers
+     - 60,020, of which 19,498 hold buffers
+
+The spine lost the skid registers' hold multiplexers in synthesis but gained 8,639 hold buffers in
+the layout, and 15,314 of its 19,498 hold buffers lead into the lane skid registers (traced in the
+net tables of the breakdown). The lane skid registers' data power (6.2 mW) is now the largest item
+outside the SRAMs. Why hold repair needs these buffers, and whether the gates' later clock at the
+banks causes it, has not been looked into. The transmit packer's state (0.9 mW of clock pins a slice, 288 link and 128 credit bits
+clocked every cycle) is the largest item of the slice that this work did not gate.
+
+Mutants
+-------
+
+The bench is locked for this work, so no survivor got a new test. The whole sign-off runs of
+commit 3d0d6dc kill 29 of 30 mutants of all modules and 17 of 20 control mutants in the slice
+(release 1.2: 30 and 17), and 27 of 30 and 16 of 20 in the top (release 1.2: 28 and 16). The bars
+are 26 and 14. Several draws moved with the new code, so some numbers name other mutants than in
+release 1.2.
+
+============  ==============================================  ============================================
+Mutant        Change                                          Outcome
+============  ==============================================  ============================================
+slice 3       a port skid's main gate opens whenever the      equivalent in function: a clock enable
+              entry may move (``spare_valid || take``         alone, whose extra loads change the data
+              stuck at 1)                                     pins only while their valid is low
+top 5         bit 11 of a receive window base count stuck     weakness of the locked bench: no run moves
+              at 0 on its increment                           a peer's base past 2,047 chunks
+top 24, 98    credit-return pick order                        as top 23 and 98 of release 1.2
+top 27        receive stager clock gate, clock inverted       as top 25 of release 1.2
+top 104       ``apb_prdata`` on a refused access              as top 105 of release 1.2
+top 106       ``co_op`` loaded every cycle                    as top 107 of release 1.2
+top 95        gather write port tag count                     as in release 1.2
+slice 93      write0 completion count                         as in release 1.2
+slice 96      credit reset value                              as slice 95 of release 1.2
+slice 107     write1 tag count                                as slice 105 of release 1.2
+============  ==============================================  ============================================
+
+During the work, runs of the second attempt also left slice 8 (a staging read gate's test enable
+stuck at 0, which shows only in shift) and the receive window's gate enables (slice 94, top 108,
+each a term stuck at 1) as survivors; both are clock enables alone. That attempt's receive window
+also kept the mutant prover from modelling the design, which the final RTL no longer does.
+
+The ``port_skid`` assertion that a consumer without a spare entry stays ready was seen to fail in
+a short simulation of the module in which the consumer drops its ready, and to pass when it does
+not.
+
+Sign-off's rtl check proves all but 95 of the top's 34,688 compare points and runs the rest, the
+multiplier's first-stage products, on 20,000 random cycles. Release 1.2's RTL leaves 93 of the same
+products to random cycles, checked on a rebuild of release 1.2 in this work.

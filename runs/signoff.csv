@@ -1,18 +1,18 @@
 name,figure,value
 a2a_slice,bench_bist_cycles,2594
 a2a_slice,bench_cycles_per_kbeat,1234
-a2a_slice,cell_area_um2,6830.85
+a2a_slice,cell_area_um2,6830.03
 a2a_slice,core_area_um2,22287.6
 a2a_slice,die_area_um2,22951
-a2a_slice,excepted_endpoints,10866
+a2a_slice,excepted_endpoints,10836
 a2a_slice,exceptions,7
-a2a_slice,hold_slack_ns,0.006017
+a2a_slice,hold_slack_ns,0.008922
 a2a_slice,period_ns,0.941
-a2a_slice,power_mw,36.9771
-a2a_slice,setup_slack_ns,0.049462
-a2a_slice,synth_cells,31667
-a2a_slice,timed_endpoints,58140
-a2a_slice,wire_length_um,338598
+a2a_slice,power_mw,31.2691
+a2a_slice,setup_slack_ns,0.037947
+a2a_slice,synth_cells,31174
+a2a_slice,timed_endpoints,58149
+a2a_slice,wire_length_um,346350
 a2a_top,bench_bist_cycles,2594
 a2a_top,bench_cycles_per_kbeat,1234
 a2a_top,cell_area_um2,7925.37
