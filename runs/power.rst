@@ -128,8 +128,9 @@ Breakdown after the changes
 
 The whole sign-off runs of both levels on the layouts of commit 3d0d6dc give these tables in
 power_1.3.txt. The slice's run gave SIGNOFF PASS. The top's run passed its power check and every
-other group that ended before this session's runs stopped; its routing, parasitics, timing and
-constraint groups had not ended (README, section Releases). The main lines, in mW:
+other group that ended before this session's runs stopped, slack among them; its exceptions,
+clocks, constrained, sdc, levels, goals and record groups had not ended (README, section
+Releases). The main lines, in mW:
 
 .. code-block:: text
 
