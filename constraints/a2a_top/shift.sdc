@@ -40,7 +40,19 @@ foreach data $scan_flop_data {
   }
 }
 
+# Hold the scan enable high, so every chain shifts
+set_case_analysis 1 [get_ports test_se]
+
+# Hold the memory test off, as the tester does during shift
+set_case_analysis 0 [get_ports test_mbist_mode]
+
+source [file join $constraint_folder ports.sdc]
+source [file join $constraint_folder resets.sdc]
+
 # Drop the paths within each clock, and bound those from the other clock as in func
+# These exceptions come after the port budgets: the budgets take the mean clock arrival, which
+# the exceptions do not change, but with 31,000 exception pins loaded that search took minutes
+# instead of seconds.
 # A path between the clocks that ends at such a D pin is still a crossing, which keeps its
 # one-period bound and drops its hold check, as the crossing constraints do in func. The
 # synthesized netlist has no scan flops yet, and then gets no exception.
@@ -54,12 +66,3 @@ foreach clock [dict keys $data_by_clock] {
     }
   }
 }
-
-# Hold the scan enable high, so every chain shifts
-set_case_analysis 1 [get_ports test_se]
-
-# Hold the memory test off, as the tester does during shift
-set_case_analysis 0 [get_ports test_mbist_mode]
-
-source [file join $constraint_folder ports.sdc]
-source [file join $constraint_folder resets.sdc]
