@@ -28,18 +28,6 @@ foreach pin [get_fanout -from [get_ports test_se] -endpoints_only -flat] {
   }
 }
 
-# Sort the D pins by the clock of their flop
-set data_by_clock [dict create]
-foreach data $scan_flop_data {
-  foreach pin [get_pins -of_objects [get_cells -of_objects $data]] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
-      foreach clock [get_property $pin clocks] {
-        dict lappend data_by_clock [get_property $clock name] $data
-      }
-    }
-  }
-}
-
 # Hold the scan enable high, so every chain shifts
 set_case_analysis 1 [get_ports test_se]
 
@@ -49,20 +37,14 @@ set_case_analysis 0 [get_ports test_mbist_mode]
 source [file join $constraint_folder ports.sdc]
 source [file join $constraint_folder resets.sdc]
 
-# Drop the paths within each clock, and bound those from the other clock as in func
-# These exceptions come after the port budgets: the budgets take the mean clock arrival, which
-# the exceptions do not change, but with 31,000 exception pins loaded that search took minutes
-# instead of seconds.
-# A path between the clocks that ends at such a D pin is still a crossing, which keeps its
-# one-period bound and drops its hold check, as the crossing constraints do in func. The
-# synthesized netlist has no scan flops yet, and then gets no exception.
-foreach clock [dict keys $data_by_clock] {
-  set pins [dict get $data_by_clock $clock]
-  set_false_path -from [get_clocks $clock] -to $pins
-  foreach other [all_clocks] {
-    if {[get_property $other name] ne $clock} {
-      set_max_delay 941 -ignore_clock_latency -from $other -to $pins
-      set_false_path -hold -from $other -to $pins
-    }
-  }
+# Drop every path into those D pins
+# A path from the other clock that ends at such a D pin is dropped too: in shift the D pin's value
+# is never taken, so no time at it matters, and the crossing constraints bound those paths in func.
+# The exception names no clock, so the timer keeps it at the endpoints alone; given as one from
+# each clock, it rode along every clock path with its 10,000 pins, and reading the clock arrivals
+# took over two hours a corner. The exception comes after the port budgets, which take the mean
+# clock arrival, since that search is slow with it loaded. The synthesized netlist has no scan
+# flops yet, and then gets no exception.
+if {[llength $scan_flop_data]} {
+  set_false_path -to $scan_flop_data
 }
