@@ -221,11 +221,22 @@ Cells
      - 60,020, of which 19,498 hold buffers
 
 The spine lost the skid registers' hold multiplexers in synthesis but gained 8,639 hold buffers in
-the layout, and 15,314 of its 19,498 hold buffers lead into the lane skid registers (traced in the
-net tables of the breakdown). The lane skid registers' data power (6.2 mW) is now the largest item
-outside the SRAMs. Why hold repair needs these buffers, and whether the gates' later clock at the
-banks causes it, has not been looked into. The transmit packer's state (0.9 mW of clock pins a slice, 288 link and 128 credit bits
-clocked every cycle) is the largest item of the slice that this work did not gate.
+the layout. The lane skid registers' data power (6.2 mW) is now the largest item outside the SRAMs.
+The transmit packer's state (0.9 mW of clock pins a slice, 288 link and 128 credit bits clocked
+every cycle) is the largest item of the slice that this work did not gate.
+
+Where the hold buffers go was traced afterwards on the routed top of commit 3d0d6dc (its sign-off
+extraction at FF, the func constraints), by following each hold buffer's chain to the pin that it
+ends on: 6,709 end on the receive lane skids' data pins, 2,035 on the gather lanes', 1,752 on the
+write lanes' and 1,263 on the transmit lanes', 11,759 in all; 3,955 more end on scan inputs (2,075
+of them in the walkers) and 1,842 feed several ends. Two paths show the cause. A receive lane's
+data comes from ``net_rx_tdata``, whose budget counts from the spine's mean clock arrival (320 ps
+at FF), and each of its two banks is now clocked through its own gate and that gate's buffers at
+370 ps, 50 ps later; every bit then carries four to six hold buffers to each bank. Scan inputs
+between banks behind different gates see the same 40 to 46 ps of clock difference. The tree builder
+balances the gated branches against the free ones only coarsely. Clocking the gated banks at the
+mean arrival (gates placed higher in the tree, or their branches built shorter) would remove most
+of these buffers; that is left to a later release and has not been tried.
 
 Mutants
 -------
