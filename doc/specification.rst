@@ -606,15 +606,17 @@ mean of 483.5 ps and the slices' registers at 484.4 ps. The routed figures of
 the project's clock check are in the README, section Targets and results.
 
 The APB tree is not padded to the core registers. In ``shift`` the constraints
-drop every path to the D pin of every scan flop whose scan enable comes from
-``test_se``, because such a flop takes its scan input while ``test_se`` is
-high. At the top this includes the few paths from ``apb_clk`` to such pins,
-which the crossing constraints bound in ``func``; the slice has one clock. The
-exception names only the pins, not a clock: given from each clock, it stayed
-with every clock path in the timer and made reading the clock arrivals in
-``shift`` take over two hours a corner at the top. The scan shift simulation justifies this exception. It flushes every
-chain while the logic at the D pins follows the shifted state and fails if any
-scan flop takes its D input, and its negative run, in which one flop's scan
+drop the paths within each clock to the D pin of every scan flop whose scan
+enable comes from ``test_se``, because such a flop takes its scan input while
+``test_se`` is high. Paths from the other clock to those pins keep the
+one-period bound of the functional crossing constraints, without a hold check.
+In the top's current layout, the 10,297 D pins that only their own clock reaches get one
+exception that names no clock, and only the 81 that a crossing reaches get
+exceptions by clock: an exception from a clock stays with every path of that
+clock in the timer, and with all 10,378 pins in it, reading the clock arrivals
+in ``shift`` took over two hours a corner. The scan shift simulation
+justifies these exceptions. It flushes every chain while the logic at the D
+pins follows the shifted state and fails if any scan flop takes its D input, and its negative run, in which one flop's scan
 enable is held low, fails as it must. What ``shift`` times is the chains
 themselves, including the lockup latch between the ``apb_clk`` head of spine
 chain 0 and its ``core_clk`` flops.

@@ -28,6 +28,66 @@ foreach pin [get_fanout -from [get_ports test_se] -endpoints_only -flat] {
   }
 }
 
+# Find the D pins that a path from the other clock reaches
+# Each clock launches from its registers and from the inputs whose budgets count from it (the
+# port budgets below): the APB ports from apb_clk, the host, network and scan inputs from
+# core_clk. The clocks are read before the scan enable is held, since the timer passes no clock
+# through a clock gate whose test enable is held high.
+set launch_ports [dict create apb_clk {apb_p*} core_clk {host_* net_* test_si*}]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set known [expr {$name in {core_clk apb_clk core_rst_n apb_rst_n test_se test_mbist_mode}}]
+  foreach patterns [dict values $launch_ports] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set known 1 }
+    }
+  }
+  if {!$known} {
+    error "shift.sdc: input $name launches from no clock that the constraints know"
+  }
+}
+set flop_clocks [dict create]
+foreach data $scan_flop_data {
+  set names {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $data]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      foreach clock [get_property $pin clocks] {
+        lappend names [get_property $clock name]
+      }
+    }
+  }
+  dict set flop_clocks $data $names
+}
+set reached [dict create]
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  set from [all_registers -clock $clock -output_pins]
+  if {[dict exists $launch_ports $name]} {
+    foreach pattern [dict get $launch_ports $name] {
+      set from [concat $from [get_ports $pattern -filter "direction == input"]]
+    }
+  }
+  foreach pin [get_fanout -from $from -endpoints_only -flat] {
+    dict set reached [get_full_name $pin] $name 1
+  }
+}
+set plain_data {}
+set crossing_data [dict create]
+foreach data $scan_flop_data {
+  set own [dict get $flop_clocks $data]
+  set others {}
+  if {[dict exists $reached [get_full_name $data]]} {
+    foreach name [dict keys [dict get $reached [get_full_name $data]]] {
+      if {$name ni $own} { lappend others $name }
+    }
+  }
+  if {[llength $others] == 0} {
+    lappend plain_data $data
+  } else {
+    foreach name $own { dict lappend crossing_data $name $data }
+  }
+}
+
 # Hold the scan enable high, so every chain shifts
 set_case_analysis 1 [get_ports test_se]
 
@@ -37,14 +97,24 @@ set_case_analysis 0 [get_ports test_mbist_mode]
 source [file join $constraint_folder ports.sdc]
 source [file join $constraint_folder resets.sdc]
 
-# Drop every path into those D pins
-# A path from the other clock that ends at such a D pin is dropped too: in shift the D pin's value
-# is never taken, so no time at it matters, and the crossing constraints bound those paths in func.
-# The exception names no clock, so the timer keeps it at the endpoints alone; given as one from
-# each clock, it rode along every clock path with its 10,000 pins, and reading the clock arrivals
-# took over two hours a corner. The exception comes after the port budgets, which take the mean
-# clock arrival, since that search is slow with it loaded. The synthesized netlist has no scan
-# flops yet, and then gets no exception.
-if {[llength $scan_flop_data]} {
-  set_false_path -to $scan_flop_data
+# Drop the paths into those D pins, and bound the crossings among them as in func
+# A path within one clock that ends at such a D pin is dropped. A path from the other clock keeps
+# the one-period bound of the functional crossing constraints, without a hold check. Most D pins
+# are reached from their own clock alone, and one exception that names no clock drops every path
+# into them: exceptions from a clock ride along every path of that clock in the timer, and with
+# 10,000 pins in them reading the clock arrivals took over two hours a corner. Only the few pins
+# that a crossing reaches get exceptions by clock. The exceptions come after the port budgets,
+# which take the mean clock arrival, since that search is slow with them loaded. The synthesized
+# netlist has no scan flops yet, and then gets no exception.
+if {[llength $plain_data]} {
+  set_false_path -to $plain_data
+}
+dict for {clock pins} $crossing_data {
+  set_false_path -from [get_clocks $clock] -to $pins
+  foreach other [all_clocks] {
+    if {[get_property $other name] ne $clock} {
+      set_max_delay 941 -ignore_clock_latency -from $other -to $pins
+      set_false_path -hold -from $other -to $pins
+    }
+  }
 }
