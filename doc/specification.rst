@@ -616,8 +616,9 @@ exceptions by clock: an exception from a clock stays with every path of that
 clock in the timer, and with all 10,378 pins in it, reading the clock arrivals
 in ``shift`` took over two hours a corner. The scan shift simulation
 justifies these exceptions. It flushes every chain while the logic at the D
-pins follows the shifted state and fails if any scan flop takes its D input, and its negative run, in which one flop's scan
-enable is held low, fails as it must. What ``shift`` times is the chains
+pins follows the shifted state and fails if any scan flop takes its D input,
+and its negative run, in which one flop's scan enable is held low, fails as it
+must. What ``shift`` times is the chains
 themselves, including the lockup latch between the ``apb_clk`` head of spine
 chain 0 and its ``core_clk`` flops.
 
