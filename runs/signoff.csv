@@ -15,16 +15,16 @@ a2a_slice,timed_endpoints,58149
 a2a_slice,wire_length_um,346350
 a2a_top,bench_bist_cycles,2594
 a2a_top,bench_cycles_per_kbeat,1234
-a2a_top,cell_area_um2,7925.37
+a2a_top,cell_area_um2,8256.27
 a2a_top,core_area_um2,129936
 a2a_top,die_area_um2,133235
 a2a_top,excepted_endpoints,10904
 a2a_top,exceptions,15
-a2a_top,hold_slack_ns,0.01236
+a2a_top,hold_slack_ns,0.010516
 a2a_top,max_delays_ns,0.941
 a2a_top,period_ns,0.941
-a2a_top,power_mw,180.589
-a2a_top,setup_slack_ns,0.051706
-a2a_top,synth_cells,31684
-a2a_top,timed_endpoints,62985
-a2a_top,wire_length_um,868882
+a2a_top,power_mw,149.289
+a2a_top,setup_slack_ns,0.010584
+a2a_top,synth_cells,29927
+a2a_top,timed_endpoints,63267
+a2a_top,wire_length_um,901534
