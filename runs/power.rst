@@ -194,9 +194,15 @@ not the SRAM. The whole top at TT goes from 180.59 to 149.29 mW.
 
 The enable paths of the skid gates come from pins or from the other level. Flat timing across
 both levels (``make checks``, SS, func) reads their worst setup slack as 14.0 ps, at the spare
-gate of the spine's transmit lane 2 (``u_spine.u_lane_pipes.g_lane[2].u_tx.g_gate[1]``), which is
-also the top's worst path; the slice's own worst enable is 46.6 ps, at its receive port's output
-gate. At FF they read 199.5 ps and 187.7 ps.
+gate of the spine's transmit lane 2 (``u_spine.u_lane_pipes.g_lane[2].u_tx.g_gate[1]``); the
+slice's own worst enable is 46.6 ps, at its receive port's output gate. At FF they read 199.5 ps
+and 187.7 ps. The top's sign-off reads its worst setup path at SS, in func and bist, on an enable
+too: 10.6 ps from ``net_tx_tready[1]`` to the main gate of transmit lane 1
+(``u_spine.u_lane_pipes.g_lane[1].u_tx.g_gate[0]``). The sign-off counts the port budgets from
+the clock pin of ``u_spine.u_lane_pipes.g_lane[1].u_tx.out_data[56]``; which pin flat timing counts
+from, and so why the two readings differ by 3.4 ps, was not traced. The 17.7 ps once quoted for this
+top was the worst path of the setup report's first group, the scan crossing bounds, not the worst
+of all; the sign-off's slack item read 10.6 ps on the same layout.
 
 Cells
 -----
