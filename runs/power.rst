@@ -198,9 +198,14 @@ gate of the spine's transmit lane 2 (``u_spine.u_lane_pipes.g_lane[2].u_tx.g_gat
 slice's own worst enable is 46.6 ps, at its receive port's output gate. At FF they read 199.5 ps
 and 187.7 ps. The top's sign-off reads its worst setup path at SS, in func and bist, on an enable
 too: 10.6 ps from ``net_tx_tready[1]`` to the main gate of transmit lane 1
-(``u_spine.u_lane_pipes.g_lane[1].u_tx.g_gate[0]``). The sign-off counts the port budgets from
-the clock pin of ``u_spine.u_lane_pipes.g_lane[1].u_tx.out_data[56]``; which pin flat timing counts
-from, and so why the two readings differ by 3.4 ps, was not traced. The 17.7 ps once quoted for this
+(``u_spine.u_lane_pipes.g_lane[1].u_tx.g_gate[0]``). The two count the port budgets from
+different clock pins, each the one nearest the mean arrival of what it loads: the sign-off from
+``u_spine.u_lane_pipes.g_lane[1].u_tx.out_data[56]``, whose clock arrives at 548.4 ps in its
+report, and flat timing from ``u_spine.u_walker.g_walker[0].u_slice_walker.g_peer[12].chunk_q[2]``,
+at 543.8 ps. Flat timing reads the same lane 1 path at +15.9 ps, 5.3 ps better than the sign-off
+(a one-off flat run at SS in func on the release 1.3 layouts, with the check's own loading
+script and one added ``report_checks``; not part of ``make checks``). Of the 5.3 ps, 4.6 ps is the
+later start of the budget at the sign-off; the rest was not traced. The 17.7 ps once quoted for this
 top was the worst path of the setup report's first group, the scan crossing bounds, not the worst
 of all; the sign-off's slack item read 10.6 ps on the same layout.
 
