@@ -240,14 +240,37 @@ Where the hold buffers go was traced afterwards on the routed top of commit 3d0d
 extraction at FF, the func constraints), by following each hold buffer's chain to the pin that it
 ends on: 6,709 end on the receive lane skids' data pins, 2,035 on the gather lanes', 1,752 on the
 write lanes' and 1,263 on the transmit lanes', 11,759 in all; 3,955 more end on scan inputs (2,075
-of them in the walkers) and 1,842 feed several ends. Two paths show the cause. A receive lane's
-data comes from ``net_rx_tdata``, whose budget counts from the spine's mean clock arrival (320 ps
-at FF), and each of its two banks is now clocked through its own gate and that gate's buffers at
-370 ps, 50 ps later; every bit then carries four to six hold buffers to each bank. Scan inputs
-between banks behind different gates see the same 40 to 46 ps of clock difference. The tree builder
-balances the gated branches against the free ones only coarsely. Clocking the gated banks at the
-mean arrival (gates placed higher in the tree, or their branches built shorter) would remove most
-of these buffers; that is left to a later release and has not been tried.
+of them in the walkers) and 1,842 feed several ends.
+
+A one-off flat timing run at FF on the release 1.3 layouts (the check's own loading script with
+added reports, not part of ``make checks``) shows the cause on one receive lane bit,
+``net_rx_tuser[4]`` to ``u_spine.u_lane_pipes.g_lane[0].u_rx.spare_data[5]``. The input's hold
+budget counts from the early arrival of its reference clock pin, 315.9 ps, and the bank's clock
+arrives late at 366.4 ps, 50.5 ps after. At nominal delay the two are 332.5 and 349.0 ps, 16.4 ps
+apart, which is the bank's gate and its buffer; the other 34.1 ps is the 5% early and late derate
+on both clock paths, for which the report gives no reconvergence credit (0.00), although both
+share the trunk up to the spine root. The path carries four hold buffers after its input buffer
+and meets hold by 33.3 ps. In release 1.2 the early-gate form put a hold multiplexer in front of
+each bank's data pin, which by reasoning gave these paths part of the delay that buffers give now;
+that was not measured on the release 1.2 layout. An earlier reading of this paragraph, that the
+gated banks are clocked 50 ps after the mean arrival, took derated arrivals for nominal ones: the
+spine's register arrivals after the tree spread over 22 ps at SS (the clock tree stage's report).
+The 40 to 46 ps between banks behind different gates on scan inputs was not measured again.
+
+Clocking the gated banks earlier would therefore remove only the smaller, nominal part. A trial of
+the top's clock tree stage alone on the release 1.3 placement, with the ASAP7 hold delay cells
+(``HB1xp67`` to ``HB4xp67``) allowed in hold repair (one line, ``unset_dont_use {HB*_ASAP7*}``,
+after ``set_dont_use`` in flow/a2a_top/cts.tcl, on a copy of the release build), inserted 5,775
+hold buffers there instead of 9,592, and met hold at that stage (+16.8 ps at SS, +10.0 ps at FF,
+against -19.9 and -28.2 ps when repair stopped at its buffer limit), with setup unchanged (-45.9 ps
+before routing). Carried through routing, the engineering change and the final layout in a scratch
+build, the same trial gave 0 router violations, 14,436 hold buffers in the final top instead of
+19,498 (8,154 of them delay cells), a design area of 101,234 um2 instead of 101,714 um2, and the
+layout flow's final slack of +15.6 ps setup and +31.4 ps hold at SS and +12.3 ps hold at FF
+(release 1.3: +16.8, +31.2 and +11.6 ps). A whole sign-off of that layout was started in the same
+scratch build and had not ended when this was written. It is not in release 1.3: the change is in
+the top's clock tree script alone, and it needs a whole sign-off of its own layout before it can
+stand in a release.
 
 Mutants
 -------
