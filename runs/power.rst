@@ -267,10 +267,18 @@ before routing). Carried through routing, the engineering change and the final l
 build, the same trial gave 0 router violations, 14,436 hold buffers in the final top instead of
 19,498 (8,154 of them delay cells), a design area of 101,234 um2 instead of 101,714 um2, and the
 layout flow's final slack of +15.6 ps setup and +31.4 ps hold at SS and +12.3 ps hold at FF
-(release 1.3: +16.8, +31.2 and +11.6 ps). A whole sign-off of that layout was started in the same
-scratch build and had not ended when this was written. It is not in release 1.3: the change is in
-the top's clock tree script alone, and it needs a whole sign-off of its own layout before it can
-stand in a release.
+(release 1.3: +16.8, +31.2 and +11.6 ps). A whole sign-off of that layout in the same scratch build
+failed gatesim, 10 of 20: every run at the simulator's third random-start seed stopped at 2 ns,
+inside the core reset, on the transmit packer's assertion that a credit report comes after an
+operation start (slice 0); the release 1.3 netlist passes the same runs. By reading the RTL, not by
+a traced simulation: the slices' reset comes from the spine through three plain registers after the
+reset synchroniser, so with arbitrary start values it can rise for a cycle in the first three
+cycles of a core reset, before it falls for the rest of the reset; the assertion is armed once it
+has seen the reset low, and the spine's unreset registers then drive the credit report. Which start
+values a netlist gets depends on its registers, so the release passes by the draw, not by design;
+this weakness applies to release 1.3 as well. The other checks that had reported when this was
+written passed, slack among them. It is not in release 1.3: the change is in the top's clock tree
+script alone, and it needs a whole sign-off of its own layout before it can stand in a release.
 
 Mutants
 -------
