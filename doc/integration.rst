@@ -277,12 +277,12 @@ Pins
    * - North
      - ``host_*`` (1,336 pins)
      - M7
-     - At least two tracks apart, on 214 um centred on the spine, which is
-       153.8 um from the west edge
+     - At least two tracks apart, centred on the spine at the middle of the
+       edge
    * - South
      - ``net_*`` (1,366 pins)
      - M7
-     - At least two tracks apart, on 219 um centred on the spine
+     - At least two tracks apart, centred on the spine
    * - West
      - ``apb_*``, ``core_rst_n``, ``test_*`` (198 pins)
      - M6
@@ -297,7 +297,7 @@ Pins
      -
 
 The table below is generated from the routed database and groups every signal
-pin by edge and layer.
+pin by edge and layer, with the span of each group along its edge.
 
 .. include:: generated/pin_map.rst
 
@@ -352,9 +352,9 @@ Resets). Around a reset the MAC must:
   core is in reset (Interface, section Network side).
 
 After the reset, ``net_crin_ready`` stays low until the first ``CTRL.START``,
-so credit messages wait at the MAC, and every chunk and gather beat that
-arrives before that start is taken, dropped and counted (Interface, section
-Where requests meet).
+so credit messages wait at the MAC. Until that start every received chunk is
+taken, dropped and counted in ``DROPS_s``, and every gather data beat is taken
+and dropped and sets ``ERR_s`` bit 17 (Interface, section Where requests meet).
 
 A restart after a core reset involves every engine of the all-to-all and the
 fabric, because a one-bit operation number cannot tell late messages of two
@@ -374,8 +374,8 @@ Modes). In mission mode you tie ``test_se`` and ``test_mbist_mode`` to 0.
 The block has 56 scan chains of SDFH flops, which shift on the rising edge of
 their clock. Chain i of slice s runs from ``test_si[12s+i]`` to
 ``test_so[12s+i]``, and spine chain j from ``test_si[48+j]`` to
-``test_so[48+j]``. Each slice's 10,916 flops fill its 12 chains with 909 or 910
-flops each. Spine chain 0 begins with the ``apb_clk`` flops, followed by a
+``test_so[48+j]``. Each slice's scan flops fill its 12 chains evenly, and the
+table of scan chains below gives every chain's length. Spine chain 0 begins with the ``apb_clk`` flops, followed by a
 lockup latch and then ``core_clk`` flops. The flops of the reset synchronizers
 are not scanned. The chains are stitched during placement, and the chain order
 file lists every chain from scan in to scan out with its length and its number

@@ -442,8 +442,11 @@ Where requests meet
        first beat of its chunk before the spine reads its slice, so the other
        lane can take exactly one beat, and its TREADY then stays low until the
        first chunk's TLAST has been taken. Where both lanes start their
-       chunks in the same cycle, both first beats are taken. No beat is lost,
-       but the MAC has broken its rule and the rate drops.
+       chunks in the same cycle, both first beats are taken, except on a lane
+       whose one-beat chunk for that slice still waits in the engine, which
+       takes no beat until that chunk has been claimed. Three or four lanes
+       are served in the same way, one at a time, and no beat is lost, but the
+       MAC has broken its rule and the rate drops.
    * - A credit message and a send for one peer in the same cycle
      - Both take effect. The peer's count gains the credits and loses the one
        spent by the gather, and the mask that follows reflects both.
@@ -472,8 +475,9 @@ Where requests meet
      - PSLVERR, no effect.
    * - A write of ``TABLE_HI`` while an operation is active
      - The word is written to the shadow table, which the walker never reads.
-   * - Any APB access while the core is in reset
-     - PSLVERR, no effect.
+   * - An APB access that a core reset meets
+     - PSLVERR. A write takes effect if the core side had already taken it,
+       and otherwise not, so read the register back.
    * - An APB reset during an access
      - The access is abandoned. A write takes effect if the core side had
        already taken it, and otherwise not, so read the register back.
@@ -494,10 +498,13 @@ all:
 
 * the address is not in the table below,
 * a write to a read-only register,
-* any access while the core is in reset,
 * a ``CTRL`` write that breaks a rule of the ``CTRL`` table,
 * an access to ``TABLE_LO`` or ``TABLE_HI`` while ``STATUS.BIST_BUSY`` or
   ``STATUS.MBIST_MODE`` is 1. ``TABLE_INDEX`` can be accessed in BIST.
+
+An access that a core reset meets ends with PSLVERR. A write takes effect if
+the core side had already taken it, and otherwise not, so read the register
+back.
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +688,10 @@ Slice ports
 
 Every slice port is in the ``core_clk`` domain, sits on the spine-facing edge
 and is registered inside the slice at its pin. Direction is the slice's. A
-channel with valid and ready transfers at an edge where both are 1. A channel
-without ready carries a one-cycle pulse that the receiver must take.
+channel with valid and ready transfers at an edge where both are 1. The slice
+keeps the AXI4-Stream rules of section Handshakes on its outputs that have a
+ready, and relies on them at its inputs. A channel without ready carries a
+one-cycle pulse that the receiver must take.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +751,9 @@ without ready carries a one-cycle pulse that the receiver must take.
      - out
      - 128, 1, 1, 35
      - ``core_clk``
-     - Transmit lane, with the global destination peer in TUSER
+     - Transmit lane, with the global destination peer in TUSER. Bits 5:4 of
+       the peer are the slice field of the gather tags of the current
+       operation.
    * - ``tx_tready``
      - in
      - 1
@@ -871,7 +882,8 @@ without ready carries a one-cycle pulse that the receiver must take.
      - in
      - 1, 1
      - ``core_clk``
-     - Compare the read data with ``mb_data``, and clear the fail bits
+     - Compare the read data with ``mb_data``. ``mb_clear`` is a pulse that
+       clears the fail bits, with or without ``mb_valid``.
    * - ``mb_fail``
      - out
      - 8

@@ -116,7 +116,9 @@ the following hold:
 * every transmit buffer of every slice is free,
 * every peer's send credit count is back at ``CHUNKS_PER_PEER``,
 * every slice has received every chunk of every peer and written it to the host,
-  and has no credit return pending.
+  and has handed every credit return to the spine. Up to six credit messages
+  can still wait there for ``net_crout_ready`` when ``ACTIVE`` falls, and each
+  leaves later with its own operation number.
 
 Because a start waits for every credit to come back, no credit of the previous
 operation can arrive after it. This matters because a one-bit number cannot
@@ -693,15 +695,18 @@ A core reset alone has these effects:
 
 * The operation is aborted on every peer, and ``STATUS.ACTIVE`` falls.
 * The engine knows no operation number until the next ``CTRL.START``. Until
-  then ``net_crin_ready`` stays low, and every received chunk and gather data
-  beat is taken and dropped, and counted.
+  then ``net_crin_ready`` stays low, every received chunk is taken, dropped
+  and counted in ``DROPS_s``, and every gather data beat is taken and dropped
+  and sets ``ERR_s`` bit 17.
 * The table contents are kept, the active table returns to table 0, and the
   error counters return to 0.
+* ``TABLE_INDEX`` returns to 0, and the low half held by ``TABLE_LO`` is kept.
 * A transmit chunk cut off by the reset never shows TLAST, and the MAC must
   discard it.
-* An APB access to a register while the core is in reset ends with PSLVERR and
-  has no effect. ``apb_prdata`` is free on such an access, as on every access
-  that ends with PSLVERR. After the reset the core side accepts a new request
+* An access that a core reset meets ends with PSLVERR. A write takes effect if
+  the core side had already taken it, and otherwise not, so read the register
+  back. ``apb_prdata`` is free on such an access, as on every access that ends
+  with PSLVERR. After the reset the core side accepts a new request
   only once it has seen the handshake idle. The APB side sees every core reset
   pulse through its own synchronizer.
 
