@@ -107,7 +107,7 @@ module a2a_top
   logic [ADDR_W-1:0]                                 slice_sr_addr;
   logic [NUM_SLICES-1:0]                             slice_pc_valid;
   logic [LPEER_W-1:0]                                slice_pc_peer;
-  logic [CHUNK_W-1:0]                                slice_pc_chunks;
+  logic [CHUNK_W:0]                                  slice_pc_chunks;
   logic                                              slice_op_start;
   logic                                              slice_op_id;
   logic [NUM_SLICES-1:0]                             slice_st_tx_idle;

@@ -61,7 +61,7 @@ module a2a_slice
 
   input  logic                       pc_valid,
   input  logic [LPEER_W-1:0]         pc_peer,
-  input  logic [CHUNK_W-1:0]         pc_chunks,
+  input  logic [CHUNK_W:0]           pc_chunks,
 
   input  logic                       op_start,
   input  logic                       op_id,
@@ -146,7 +146,7 @@ module a2a_slice
 
   logic                       core_pc_valid;
   logic [LPEER_W-1:0]         core_pc_peer;
-  logic [CHUNK_W-1:0]         core_pc_chunks;
+  logic [CHUNK_W:0]           core_pc_chunks;
 
   logic                       core_op_start;
   logic                       core_op_id;

@@ -18,7 +18,7 @@ module rx_window
   // Chunk counts
   input  logic                  pc_valid,
   input  logic [LPEER_W-1:0]    pc_peer,
-  input  logic [CHUNK_W-1:0]    pc_chunks,
+  input  logic [CHUNK_W:0]      pc_chunks,
 
   // First-beat check
   input  logic                  lookup_valid,
@@ -46,8 +46,8 @@ module rx_window
   // Keep each arrival row relative to its base. Bit i stands for chunk base + i, and the row
   // shifts down as the base moves, so the base needs no bit select.
   logic [CPP-1:0]        row [PEERS];
-  logic [CHUNK_W-1:0]    base [PEERS];
-  logic [CHUNK_W-1:0]    chunks [PEERS];
+  logic [CHUNK_W:0]      base [PEERS];
+  logic [CHUNK_W:0]      chunks [PEERS];
   logic [CREDIT_W-1:0]   pending [PEERS];
 
   logic [PEERS-1:0]      frozen;
@@ -61,8 +61,8 @@ module rx_window
   logic                  check_op_ok;
   logic [LPEER_W-1:0]    check_peer;
   logic [CHUNK_W-1:0]    check_chunk;
-  logic [CHUNK_W-1:0]    check_base;
-  logic [CHUNK_W-1:0]    check_count;
+  logic [CHUNK_W:0]      check_base;
+  logic [CHUNK_W:0]      check_count;
   logic [CPP-1:0]        check_row;
 
   logic [CHUNK_W:0]      distance;
@@ -92,7 +92,7 @@ module rx_window
   // Store chunk counts
   for (genvar p = 0; p < PEERS; p++) begin : gen_count
     logic               count_clk;
-    logic [CHUNK_W-1:0] count;
+    logic [CHUNK_W:0]   count;
 
     clock_gate u_gate (
       .clk_in      (clk),
@@ -136,9 +136,9 @@ module rx_window
   end
 
   // Judge the chunk one cycle later
-  assign distance = {1'b0, check_chunk} - {1'b0, check_base};
+  assign distance = {1'b0, check_chunk} - check_base;
   assign in_window = !distance[CHUNK_W] && distance[CHUNK_W-1:0] < CHUNK_W'(CPP);
-  assign below_count = check_chunk < check_count;
+  assign below_count = {1'b0, check_chunk} < check_count;
   assign offset = distance[OFFSET_W-1:0];
   assign arrived = check_row[offset];
 
@@ -187,7 +187,7 @@ module rx_window
   // Set arrival bits and move bases over arrived chunks, one a cycle
   for (genvar p = 0; p < PEERS; p++) begin : gen_peer
     logic [CPP-1:0]     peer_row;
-    logic [CHUNK_W-1:0] peer_base;
+    logic [CHUNK_W:0]   peer_base;
 
     always_ff @(posedge peer_clk[p]) begin
       if (!rst_n || op_start) begin

@@ -58,7 +58,7 @@ module slice_port_regs
 
   input  logic                   pc_valid,
   input  logic [LPEER_W-1:0]     pc_peer,
-  input  logic [CHUNK_W-1:0]     pc_chunks,
+  input  logic [CHUNK_W:0]       pc_chunks,
 
   input  logic                   op_start,
   input  logic                   op_id,
@@ -142,7 +142,7 @@ module slice_port_regs
 
   output logic                   core_pc_valid,
   output logic [LPEER_W-1:0]     core_pc_peer,
-  output logic [CHUNK_W-1:0]     core_pc_chunks,
+  output logic [CHUNK_W:0]       core_pc_chunks,
 
   output logic                   core_op_start,
   output logic                   core_op_id,

@@ -110,7 +110,7 @@ module a2a_spine
   output logic [ADDR_W-1:0]                     slice_sr_addr,
   output logic [NUM_SLICES-1:0]                 slice_pc_valid,
   output logic [LPEER_W-1:0]                    slice_pc_peer,
-  output logic [CHUNK_W-1:0]                    slice_pc_chunks,
+  output logic [CHUNK_W:0]                      slice_pc_chunks,
   output logic                                  slice_op_start,
   output logic                                  slice_op_id,
 

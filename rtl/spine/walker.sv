@@ -40,7 +40,7 @@ module walker
   output logic [ADDR_W-1:0]                      sr_addr,
   output logic [NUM_SLICES-1:0]                  pc_valid,
   output logic [LPEER_W-1:0]                     pc_peer,
-  output logic [CHUNK_W-1:0]                     pc_chunks,
+  output logic [CHUNK_W:0]                       pc_chunks,
   output logic                                   op_start,
   output logic                                   op_id,
 
@@ -318,7 +318,7 @@ module walker
 
   always_ff @(posedge clk) begin
     pc_peer <= ret_tag.peer[LPEER_W-1:0];
-    pc_chunks <= length_rounded[CHUNK_W+7:8];
+    pc_chunks <= length_rounded[CHUNK_W+8:8];
     pc_more <= (length_word != 32'd0);
   end
 

@@ -71,7 +71,7 @@ module slice_smoke_tb;
 
   logic                       pc_valid = 1'b0;
   logic [LPEER_W-1:0]         pc_peer = '0;
-  logic [CHUNK_W-1:0]         pc_chunks = '0;
+  logic [CHUNK_W:0]           pc_chunks = '0;
 
   logic                       op_start = 1'b0;
   logic                       op_id = 1'b0;
@@ -218,7 +218,7 @@ module slice_smoke_tb;
     @(negedge core_clk);
     pc_valid <= 1'b1;
     pc_peer <= LPEER_W'(peer);
-    pc_chunks <= CHUNK_W'(chunks);
+    pc_chunks <= (CHUNK_W + 1)'(chunks);
     @(negedge core_clk);
     pc_valid <= 1'b0;
   endtask

@@ -94,7 +94,7 @@ module spine_smoke_tb;
   logic [ADDR_W-1:0]              sr_addr;
   logic [NS-1:0]                  pc_valid;
   logic [LPEER_W-1:0]             pc_peer;
-  logic [CHUNK_W-1:0]             pc_chunks;
+  logic [CHUNK_W:0]               pc_chunks;
   logic                           op_start;
   logic                           op_id;
   logic [NS-1:0][15:0]            st_drops;
