@@ -18,6 +18,7 @@ include tests/unit/slice_smoke/unit.mk
 include tests/unit/spine_smoke/unit.mk
 include tests/bist_fault/bist_fault.mk
 include tests/scan/scan.mk
+include tests/long_peer/long_peer.mk
 include doc/generated/generated.mk
 
 .DEFAULT_GOAL := help
