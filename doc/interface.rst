@@ -566,8 +566,9 @@ back.
        word. A read returns the high half of the selected shadow word.
 
 Table fields are 0 send base (bits 47:0), 1 receive base (bits 47:0), 2 stride
-(bits 31:0) and 3 length (bits 31:0), all in bytes and multiples of 16. Higher
-bits are stored as written and ignored by the walker. Bits that the tables
+(bits 31:0) and 3 length (bits 31:0), all in bytes and multiples of 16. A
+length can be any multiple of 16 from 0 to 0xFFFFFFF0, which gives at most 2^24
+chunks. Higher bits are stored as written and ignored by the walker. Bits that the tables
 above do not name read 0 and are ignored on write.
 
 .. list-table:: CTRL
@@ -821,9 +822,10 @@ one-cycle pulse that the receiver must take.
        at most four requests outstanding.
    * - ``pc_valid``, ``pc_peer``, ``pc_chunks``
      - in
-     - 1, 4, 24
+     - 1, 4, 25
      - ``core_clk``
-     - Pulse. Chunk count of a local peer for the next operation.
+     - Pulse. Chunk count of a local peer for the next operation, from 0 to
+       2^24.
    * - ``op_start``, ``op_id``
      - in
      - 1, 1

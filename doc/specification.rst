@@ -53,7 +53,9 @@ A chunk is 256 bytes, or sixteen 128-bit beats. Peer p sends and receives
 ceil(length[p] / 256) chunks, and chunk k of peer p lies at base[p] + k ×
 stride[p] in host memory. Every chunk has 16 beats except a peer's last chunk,
 which has ceil((length[p] - 256k) / 16). Lengths, bases and strides are
-multiples of 16 bytes, and a peer of length 0 has no chunks.
+multiples of 16 bytes, and a peer of length 0 has no chunks. The largest
+length, 0xFFFFFFF0, gives 2^24 chunks, numbered 0 to 2^24 - 1, so a chunk count
+takes 25 bits while a chunk index fits the 24 bits of the network header.
 
 Send path
 ---------
