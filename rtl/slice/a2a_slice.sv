@@ -108,6 +108,7 @@ module a2a_slice
   logic [ADDR_W-1:0]          core_wr_addr;
   logic                       core_wr_valid;
   logic                       core_wr_ready;
+  logic                       core_wr_idle;
 
   logic [DATA_W-1:0]          core_tx_tdata;
   logic                       core_tx_tvalid;
@@ -350,6 +351,7 @@ module a2a_slice
     .core_wr_addr      (core_wr_addr),
     .core_wr_valid     (core_wr_valid),
     .core_wr_ready     (core_wr_ready),
+    .core_wr_idle      (core_wr_idle),
     .core_tx_tdata     (core_tx_tdata),
     .core_tx_tvalid    (core_tx_tvalid),
     .core_tx_tlast     (core_tx_tlast),
@@ -604,7 +606,7 @@ module a2a_slice
 
   // Combine status levels
   assign core_st_tx_idle = gather_idle && credits_full;
-  assign core_st_rx_done = window_done && rx_buffers_idle && core_co_idle;
+  assign core_st_rx_done = window_done && rx_buffers_idle && core_co_idle && core_wr_idle;
 
   // Staging crossbar and banks
   stage_xbar u_stage (

@@ -104,6 +104,7 @@ module slice_port_regs
   input  logic [ADDR_W-1:0]      core_wr_addr,
   input  logic                   core_wr_valid,
   output logic                   core_wr_ready,
+  output logic                   core_wr_idle,
 
   input  logic [DATA_W-1:0]      core_tx_tdata,
   input  logic                   core_tx_tvalid,
@@ -260,6 +261,10 @@ module slice_port_regs
     .out_ready (wr_ready),
     .out_data  ({wr_addr, wr_data})
   );
+
+  // Report host write beats still held at the pins. The spare entry fills only behind a valid
+  // output, so an idle output means an empty lane.
+  assign core_wr_idle = !wr_valid;
 
   // Buffer grants
   port_skid #(.WIDTH(BUF_W)) u_bg (

@@ -225,6 +225,7 @@ module a2a_spine
   logic                 active_table;
   logic                 started;
   logic                 all_issued;
+  logic                 host_wr_idle;
   logic                 bist_start;
   logic                 bist_busy;
   logic                 bist_done;
@@ -253,6 +254,7 @@ module a2a_spine
     .active_table  (active_table),
     .started       (started),
     .all_issued    (all_issued),
+    .host_wr_idle  (host_wr_idle),
     .bist_start    (bist_start),
     .bist_busy     (bist_busy),
     .bist_done     (bist_done),
@@ -404,6 +406,7 @@ module a2a_spine
     .host_wr_addr       (host_wr_addr),
     .host_wr_valid      (host_wr_valid),
     .host_wr_ready      (host_wr_ready),
+    .host_wr_idle       (host_wr_idle),
     .net_tx_tdata       (net_tx_tdata),
     .net_tx_tvalid      (net_tx_tvalid),
     .net_tx_tlast       (net_tx_tlast),

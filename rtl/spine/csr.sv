@@ -30,6 +30,7 @@ module csr
   output logic                                 active_table,
   output logic                                 started,
   input  logic                                 all_issued,
+  input  logic                                 host_wr_idle,
 
   // BIST
   output logic                                 bist_start,
@@ -61,7 +62,8 @@ module csr
   localparam logic [11:0] ADDR_TABLE_LO = 12'h044;
   localparam logic [11:0] ADDR_TABLE_HI = 12'h048;
 
-  // Sample slice status
+  // Sample slice status and the host write lanes
+  logic                        wr_idle_q;
   logic [NUM_SLICES-1:0]       tx_idle_q;
   logic [NUM_SLICES-1:0]       rx_done_q;
   logic [NUM_SLICES-1:0][15:0] drops_q;
@@ -70,6 +72,7 @@ module csr
   logic [NUM_SLICES-1:0]       gd_stale_q;
 
   always_ff @(posedge clk) begin
+    wr_idle_q <= host_wr_idle;
     tx_idle_q <= st_tx_idle;
     rx_done_q <= st_rx_done;
     drops_q <= st_drops;
@@ -251,7 +254,7 @@ module csr
         end
         bist_start <= cmd_bist;
         err_clear <= cmd_clear;
-      end else if (active && !start_valid && all_issued && (&tx_idle_q) && (&rx_done_q)) begin
+      end else if (active && !start_valid && all_issued && (&tx_idle_q) && (&rx_done_q) && wr_idle_q) begin
         active <= 1'b0;
       end
 

@@ -29,6 +29,7 @@ module lane_pipes
   output logic [NUM_SLICES*ADDR_W-1:0]          host_wr_addr,
   output logic [NUM_SLICES-1:0]                 host_wr_valid,
   input  logic [NUM_SLICES-1:0]                 host_wr_ready,
+  output logic                                  host_wr_idle,
 
   // Network transmit
   output logic [NUM_SLICES*DATA_W-1:0]          net_tx_tdata,
@@ -111,6 +112,7 @@ module lane_pipes
   logic [NS-1:0]                 rx_lane_last;
   logic [NS-1:0]                 rx_lane_pending;
   logic [NS-1:0]                 rx_in_ready;
+  logic [NS-1:0]                 wr_occupied;
 
   // Hold a receive lane while its first beat waits for a slice
   assign net_rx_tready = rx_in_ready & ~rx_lane_pending;
@@ -130,7 +132,8 @@ module lane_pipes
       .in_data   ({host_gd_tdata[DATA_W*s +: DATA_W], host_gd_tuser[TAG_W*s +: TAG_W], host_gd_tlast[s]}),
       .out_valid (gd_tvalid[s]),
       .out_ready (gd_tready[s]),
-      .out_data  ({gd_tdata[s], gd_tuser[s], gd_tlast[s]})
+      .out_data  ({gd_tdata[s], gd_tuser[s], gd_tlast[s]}),
+      .occupied  ()
     );
 
     // Host writes from slice s
@@ -146,7 +149,8 @@ module lane_pipes
       .in_data   ({wr_data[s], wr_addr[s]}),
       .out_valid (host_wr_valid[s]),
       .out_ready (host_wr_ready[s]),
-      .out_data  ({host_wr_data[DATA_W*s +: DATA_W], host_wr_addr[ADDR_W*s +: ADDR_W]})
+      .out_data  ({host_wr_data[DATA_W*s +: DATA_W], host_wr_addr[ADDR_W*s +: ADDR_W]}),
+      .occupied  (wr_occupied[s])
     );
 
     // Transmit from slice s
@@ -166,7 +170,8 @@ module lane_pipes
       .in_data   ({tx_tdata[s], tx_tuser[s], tx_tlast[s]}),
       .out_valid (net_tx_tvalid[s]),
       .out_ready (net_tx_tready[s]),
-      .out_data  ({net_tx_tdata[DATA_W*s +: DATA_W], net_tx_tuser[NET_USER_W*s +: NET_USER_W], tx_last})
+      .out_data  ({net_tx_tdata[DATA_W*s +: DATA_W], net_tx_tuser[NET_USER_W*s +: NET_USER_W], tx_last}),
+      .occupied  ()
     );
 
     assign net_tx_tlast[s] = net_tx_tvalid[s] && tx_last;
@@ -184,9 +189,13 @@ module lane_pipes
       .in_data   ({net_rx_tdata[DATA_W*s +: DATA_W], net_rx_tuser[NET_USER_W*s +: NET_USER_W], net_rx_tlast[s]}),
       .out_valid (rx_lane_valid[s]),
       .out_ready (rx_lane_ready[s]),
-      .out_data  ({rx_lane_data[s], rx_lane_user[s], rx_lane_last[s]})
+      .out_data  ({rx_lane_data[s], rx_lane_user[s], rx_lane_last[s]}),
+      .occupied  ()
     );
   end
+
+  // Report empty host write lanes
+  assign host_wr_idle = !(|wr_occupied);
 
   // Receive steering
   rx_steer u_rx_steer (
@@ -251,7 +260,8 @@ module lane_pipes
     .in_data   ({gq_addr[gq_pick], gq_beats[gq_pick], gq_tag[gq_pick]}),
     .out_valid (host_gq_valid),
     .out_ready (host_gq_ready),
-    .out_data  ({host_gq_addr, host_gq_beats, host_gq_tag})
+    .out_data  ({host_gq_addr, host_gq_beats, host_gq_tag}),
+    .occupied  ()
   );
 
   // Take credit messages only once the slices have been sent an operation start
@@ -380,7 +390,8 @@ module lane_pipes
     .in_data   ({co_hold_op[co_pick], co_pick, co_hold_peer[co_pick], co_hold_count[co_pick]}),
     .out_valid (net_crout_valid),
     .out_ready (net_crout_ready),
-    .out_data  ({net_crout_op, net_crout_peer, net_crout_count})
+    .out_data  ({net_crout_op, net_crout_peer, net_crout_count}),
+    .occupied  ()
   );
 
 endmodule

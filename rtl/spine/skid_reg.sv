@@ -13,7 +13,8 @@ module skid_reg #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             occupied
 );
 
   localparam int GATES = (WIDTH + GATE_BITS - 1) / GATE_BITS;
@@ -59,6 +60,10 @@ module skid_reg #(
       in_ready <= !spare_valid_next && !hold;
     end
   end
+
+  // Report a held word. The spare bank fills only behind the main one, and hold masks out_valid
+  // but keeps the word.
+  assign occupied = main_valid;
 
   // Load a bank only with a new word
   assign main_load = main_free && (spare_valid || take);
