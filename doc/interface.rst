@@ -841,8 +841,9 @@ one-cycle pulse that the receiver must take.
      - out
      - 1
      - ``core_clk``
-     - Every peer's base equals its chunk count, no receive buffer is in use
-       and no credit return is pending
+     - Every peer's base equals its chunk count, no receive buffer is in use,
+       no host write beat waits in the slice's port register and no credit
+       return is pending
    * - ``st_drops``, ``st_cr_drops``
      - out
      - 16, 16

@@ -117,10 +117,11 @@ the following hold:
 * the walker has issued every gather of the operation,
 * every transmit buffer of every slice is free,
 * every peer's send credit count is back at ``CHUNKS_PER_PEER``,
-* every slice has received every chunk of every peer and written it to the host,
-  and has handed every credit return to the spine. Up to six credit messages
-  can still wait there for ``net_crout_ready`` when ``ACTIVE`` falls, and each
-  leaves later with its own operation number.
+* every slice has received every chunk of every peer, every beat of it has been
+  taken on ``host_wr``, and the slice has handed every credit return to the
+  spine. Up to six credit messages can still wait there for
+  ``net_crout_ready`` when ``ACTIVE`` falls, and each leaves later with its own
+  operation number.
 
 Because a start waits for every credit to come back, no credit of the previous
 operation can arrive after it. This matters because a one-bit number cannot
