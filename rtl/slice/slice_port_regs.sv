@@ -185,9 +185,14 @@ module slice_port_regs
   localparam int SA_W = LPEER_W + CHUNK_W;
   localparam int CO_W = LPEER_W + CREDIT_W + 1;
 
-  // Register the reset once more
-  always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+  // Register the reset once more, with the spine's reset as its clear
+  // A plain register could start high and lift the core reset for a cycle early in a power-up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -157,10 +157,19 @@ module a2a_spine
     .rst_out_n (core_rst_sync_n)
   );
 
-  always_ff @(posedge core_clk) begin
-    port_stage_n <= core_rst_sync_n;
-    rst_port_n <= port_stage_n;
-    rst_core_n <= rst_port_n;
+  // Clear with the synchronizer output and release one flop at a time
+  // Without the clear these flops could start high and lift the core reset for a cycle early in a
+  // power-up. They stay out of the scan chains, because no ASAP7 scan flop has an asynchronous clear.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      port_stage_n <= 1'b0;
+      rst_port_n <= 1'b0;
+      rst_core_n <= 1'b0;
+    end else begin
+      port_stage_n <= 1'b1;
+      rst_port_n <= port_stage_n;
+      rst_core_n <= rst_port_n;
+    end
   end
 
   // Hold port handshakes off until the logic behind them has left reset
