@@ -20,6 +20,7 @@ include tests/bist_fault/bist_fault.mk
 include tests/scan/scan.mk
 include tests/long_peer/long_peer.mk
 include tests/active_drain/active_drain.mk
+include tests/reset_start/reset_start.mk
 include doc/generated/generated.mk
 
 .DEFAULT_GOAL := help
