@@ -225,10 +225,11 @@ between the ``apb_clk`` flops at the head of spine chain 0 and its
 in ``shift``, as the constraints assume.
 
 You must keep both clocks running while a reset is asserted, because all
-flops except the reset synchronizers reset synchronously. The testbench holds
+flops except those of the reset path reset synchronously. The testbench holds
 both resets for 40 ``core_clk`` cycles at power-on and releases ``apb_rst_n``
-first. An APB access that reaches the core while it is still in reset ends
-with PSLVERR and has no effect. After the resets, you load the shadow table,
+first. An APB access that a core reset meets ends with PSLVERR, and a write
+takes effect only if the core side had already taken it, so read the register
+back. After the resets, you load the shadow table,
 swap it in and write ``CTRL.START`` (Interface, section APB registers).
 
 A core reset in operation aborts the operation. A restart then involves every
@@ -376,8 +377,9 @@ their clock. Chain i of slice s runs from ``test_si[12s+i]`` to
 ``test_so[12s+i]``, and spine chain j from ``test_si[48+j]`` to
 ``test_so[48+j]``. Each slice's scan flops fill its 12 chains evenly, and the
 table of scan chains below gives every chain's length. Spine chain 0 begins with the ``apb_clk`` flops, followed by a
-lockup latch and then ``core_clk`` flops. The flops of the reset synchronizers
-are not scanned. The chains are stitched during placement, and the chain order
+lockup latch and then ``core_clk`` flops. The flops of the reset synchronizers,
+the three flops after the core one and each slice's reset register are not
+scanned, because they have asynchronous clears. The chains are stitched during placement, and the chain order
 file lists every chain from scan in to scan out with its length and its number
 of inverting flops. The RTL drives ``test_so`` to 0, so you must take patterns
 from the netlist of the layout. The project generates no test patterns.

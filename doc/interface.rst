@@ -712,7 +712,8 @@ one-cycle pulse that the receiver must take.
      - in
      - 1
      - ``core_clk``
-     - Synchronous reset from the spine's ``rst_core_n``
+     - Reset from the spine's ``rst_core_n``. It clears the slice's reset
+       register at once, and is released on a ``core_clk`` edge.
    * - ``test_se``
      - in
      - 1

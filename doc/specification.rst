@@ -679,20 +679,36 @@ Resets
 ------
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous, and each has
-its own synchronizer that asserts at once and releases after two flops. Every
-other flop resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset.
+its own synchronizer that asserts at once and releases after two flops.
 
 In the core domain the synchronizer output passes two more flops to give
-``rst_port_n``, and one more flop to give ``rst_core_n``. While ``rst_port_n``
-is low, the registers behind every ready and valid output of a core port are
-cleared. ``rst_core_n`` resets all other core logic in the spine and, through
-each slice's ``rst_n`` and one more register, in the slices. On release the
-port registers stay clear while ``rst_core_n`` is low. No output is gated
-asynchronously, so an output changes only after a ``core_clk`` edge. Seen at the
-pins, no core port makes a handshake from the fourth ``core_clk`` edge after
-``core_rst_n`` falls, counting the first edge at which it is sampled low as the
-first, until at least four edges after ``core_rst_n`` rises.
+``rst_port_n``, and one more flop to give ``rst_core_n``. ``rst_core_n`` resets
+all other core logic in the spine and, through each slice's ``rst_n`` and one
+more register, the logic in the slices. The synchronizer output clears the
+three spine flops asynchronously, and each slice's ``rst_n`` clears its
+register asynchronously, so a core reset reaches every unit at once and needs
+no clock. Each of these flops releases on a ``core_clk`` edge, one edge after
+the flop before it, so ``rst_port_n`` rises after the fourth ``core_clk`` edge
+that samples ``core_rst_n`` high, ``rst_core_n`` after the fifth and each
+slice's core reset after the sixth. Like the synchronizers' flops, they are not
+scan flops, because no ASAP7 scan flop has an asynchronous reset. Every other
+flop resets synchronously.
+
+While ``rst_port_n`` is low, the registers behind every ready and valid output
+of a core port are cleared. On release the port registers stay clear while
+``rst_core_n`` is low. No output is gated asynchronously, so an output changes
+only after a ``core_clk`` edge. Seen at the pins, no core port makes a
+handshake from the fourth ``core_clk`` edge after ``core_rst_n`` falls,
+counting the first edge at which it is sampled low as the first, until at
+least four edges after ``core_rst_n`` rises.
+
+At a power-up with ``core_clk`` running and ``core_rst_n`` low, the clears hold
+the synchronizer, the three flops after it and each slice's reset register at 0
+from the start, whatever values they power up with. Every unit therefore
+samples its reset low from the first ``core_clk`` edge and sees it low at every
+later edge until ``core_rst_n`` rises. The other flops hold arbitrary values
+until that first edge, so a core port can make a handshake at it, and the port
+registers are clear after it.
 
 A core reset alone has these effects:
 
