@@ -61,6 +61,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The scan enable is held at the scan flops in shift and reaches the clock gates from its port,
+# so it takes the scan ports' budget there
+[[timing.port]]
+name = "test_se"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # Resets and the APB crossing
 [[crossing]]
 scheme = "reset"
