@@ -385,7 +385,11 @@ of inverting flops. The RTL drives ``test_so`` to 0, so you must take patterns
 from the netlist of the layout. The project generates no test patterns.
 
 In ``shift`` the constraints time the chains, the lockup latch included, and
-not the functional D pins of the scan flops. The scan shift simulation
+not the functional D pins of the scan flops. They hold ``test_se`` at 1 at the
+scan flops rather than at the port, and time the port against ``core_clk`` with
+4 ns of the 10 ns period outside the block, as for ``test_si``, because it also
+drives the clock gates' SE input. You must therefore settle ``test_se`` within
+that budget when you enter ``shift``. The scan shift simulation
 flushes every chain of both routed levels and fails if any scan flop takes its
 D input (Specification, section Clock tree).
 

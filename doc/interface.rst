@@ -718,7 +718,7 @@ one-cycle pulse that the receiver must take.
      - in
      - 1
      - static
-     - Scan enable
+     - Scan enable, timed against ``core_clk`` in ``shift``
    * - ``test_mbist_mode``
      - in
      - 1

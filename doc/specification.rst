@@ -626,6 +626,12 @@ and its negative run, in which one flop's scan enable is held low, fails as it
 must. What ``shift`` times is the chains
 themselves, including the lockup latch between the ``apb_clk`` head of spine
 chain 0 and its ``core_clk`` flops.
+The constraints hold 1 at the SE pin of every scan flop rather than at the
+``test_se`` port, because ``test_se`` also drives the SE input of every clock
+gate, and the timer passes no clock through a gate whose SE is held at 1. The
+gates' SE input is timed from ``test_se`` with the scan ports' budget instead,
+so the chain steps behind the gates, about four fifths of them, keep their
+setup and hold checks.
 
 Clock gating
 ------------
@@ -1005,6 +1011,10 @@ constraints, so both count the budgets from the same reference.
      - 4 ns of the 10 ns period in ``shift``, and 94 ps (10%) in the other
        modes
      - The scan ports are idle outside ``shift``.
+   * - ``test_se``
+     - 4 ns of the 10 ns period in ``shift``, and held by case analysis in the
+       other modes
+     - It reaches the clock gates' SE input in ``shift``.
 
 Other outputs drive 5 fF, and every input is driven by a
 ``BUFx2_ASAP7_75t_R``.
