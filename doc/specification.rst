@@ -495,11 +495,12 @@ cells. The register names of the synthesized netlist give the flops by unit.
    * - Total
      - 10,384
 
-The clock gating of release 1.3 (section Clock gating) changed both netlists.
-The slice now synthesizes to 31,174 cells with 10,885 flops and 210 clock
-gates, and the spine to 29,927 cells with 10,384 flops and 202 clock gates,
-since the skid registers' hold multiplexers and the gather work port's unused
-spare entry are gone. The outlines stay as derived from the figures above.
+The clock gating of release 1.3 (section Clock gating) and the wider chunk
+counts of the receive window changed both netlists. At commit a55c6e2 the slice
+synthesizes to 31,264 cells with 10,920 flops and 210 clock gates, and the
+spine to 29,813 cells with 10,386 flops and 202 clock gates, since the skid
+registers' hold multiplexers and the gather work port's unused spare entry are
+gone. The outlines stay as derived from the figures above.
 
 The lane skid registers hold two words for each of the 2,600 bits of the
 sixteen host and network lanes, and together with the slice walkers'
@@ -605,9 +606,9 @@ unloads the centre net and so brings the spine's root earlier, so the step
 reads the spine's arrival again after every delay. It adds no slice delay that
 would take the slice pins past 250 ps, because the slice budgets assume that
 limit, so the limit takes precedence over the balance. At the clock tree stage
-of the top's current layout the step added two slice delays, and at SS on
-estimated wires the slice pins arrive at 240.7 ps, the spine's registers at a
-mean of 483.5 ps and the slices' registers at 484.4 ps. The routed figures of
+of the top's layout of commit a55c6e2 the step added one slice delay, and at SS
+on estimated wires the slice pins arrive at 219.9 ps, the spine's registers at
+a mean of 452.3 ps and the slices' registers at 458.3 ps. The routed figures of
 the project's clock check are in the README, section Targets and results.
 
 The APB tree is not padded to the core registers. In ``shift`` the constraints
@@ -615,11 +616,11 @@ drop the paths within each clock to the D pin of every scan flop whose scan
 enable comes from ``test_se``, because such a flop takes its scan input while
 ``test_se`` is high. Paths from the other clock to those pins keep the
 one-period bound of the functional crossing constraints, without a hold check.
-In the top's current layout, the 10,297 D pins that only their own clock reaches get one
-exception that names no clock, and only the 81 that a crossing reaches get
-exceptions by clock: an exception from a clock stays with every path of that
-clock in the timer, and with all 10,378 pins in it, reading the clock arrivals
-in ``shift`` took over two hours a corner. The scan shift simulation
+The D pins that only their own clock reaches get one exception that names no
+clock, and only the few that a crossing reaches get exceptions by clock. An
+exception from a clock stays with every path of that clock in the timer, and
+with all of the spine's scan flops in it, reading the clock arrivals in
+``shift`` took over two hours a corner. The scan shift simulation
 justifies these exceptions. It flushes every chain while the logic at the D
 pins follows the shifted state and fails if any scan flop takes its D input,
 and its negative run, in which one flop's scan enable is held low, fails as it
