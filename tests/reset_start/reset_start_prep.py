@@ -58,15 +58,15 @@ def state_models(path):
 
 
 # Find the one register instance of a name, which synthesis may have given a suffix ($_DFF_PN0_)
+# The layout names tie cells after the flop that they feed, so only flop cells count.
 def find_register(text, name, models, netlist):
-    found = [(cell, instance) for cell, instance in INSTANCE.findall(text)
+    named = [(cell, instance) for cell, instance in INSTANCE.findall(text)
              if instance.lstrip("\\") == name or instance.lstrip("\\").startswith(name + "$")]
+    found = [(cell, instance) for cell, instance in named if cell in models]
     if len(found) != 1:
-        fail(f"expected one instance of register {name} in {netlist}, found {len(found)}: {found}")
-    cell, instance = found[0]
-    if cell not in models:
-        fail(f"register {instance} in {netlist} is a {cell}, which has no int_fwire_IQN state net in the cell models")
-    return cell, instance
+        fail(f"expected one flop instance of register {name} in {netlist}, found {len(found)} "
+             f"among {named}")
+    return found[0]
 
 
 def reference(instance):
