@@ -25,10 +25,10 @@ BACKEND_CTS_SCRIPT_a2a_top = flow/a2a_top/cts.tcl flow/common/macro_clock.tcl
 BACKEND_INPUTS_3_cts = $(PNR_DIR)/$(1)/2_place.sha256 $(BACKEND_COMMON_$(1)) $(BACKEND_CTS_SCRIPT_$(1))
 BACKEND_INPUTS_4_route = $(PNR_DIR)/$(1)/3_cts.sha256 $(BACKEND_COMMON_$(1)) flow/common/route.tcl
 BACKEND_INPUTS_4_eco = $(PNR_DIR)/$(1)/4_route.sha256 $(BACKEND_COMMON_$(1)) flow/common/eco.tcl flow/$(1)/eco_settings.tcl \
-  $(ECO_HOOKS)
+  flow/common/markers.tcl $(ECO_HOOKS)
 # Only the top's final layout reads the slice's GDS, which it merges
 BACKEND_INPUTS_5_final = $(PNR_DIR)/$(1)/$(ROUTED_STAGE_$(1)).sha256 $(BACKEND_COMMON_$(1)) \
-  flow/common/finish.tcl flow/common/gds_merge.py $(if $(filter a2a_top,$(1)),$(SLICE_GDS))
+  flow/common/finish.tcl flow/common/markers.tcl flow/common/gds_merge.py $(if $(filter a2a_top,$(1)),$(SLICE_GDS))
 BACKEND_INPUTS_views = $(PNR_DIR)/$(1)/5_final.sha256 $(BACKEND_COMMON_$(1)) flow/common/views.tcl
 BACKEND_STAMPS = $(foreach level,$(PNR_LEVELS),$(foreach stage,$(BACKEND_STAGES) views,$(PNR_DIR)/$(level)/$(stage).sha256)) \
   $(PNR_DIR)/a2a_top/4_eco.sha256

@@ -4,7 +4,6 @@
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Cells to move after the shift pass, with the sites to move them by
-# A move answers a sign-off marker of one layout and is cleared with the next floorplan. The
-# release 1.0 layout moved _48580_ by 2 sites, where the router had laid an M1 stub over its M1
-# pin beside its V0 (V0.M1.AUX.3).
+# A move answers a sign-off marker of one layout and is cleared with the next floorplan, since
+# another layout puts other cells under the router's stubs.
 set marker_moves {}

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_settings.tcl
+source $::env(FLOW_DIR)/common/markers.tcl
 
 # Read the routed design
 read_db $results_dir/$::env(ECO_FROM)
@@ -80,28 +81,8 @@ if {$mode eq "shift"} {
 report_corner_slack "eco: $mode"
 
 # Move the cells that the sign-off deck found under a router wire, and route their nets again
-# Each entry is a cell and a number of sites to move it; the route to its pins then reaches
-# them from another access point.
 if {$mode eq "shift" && [llength $marker_moves] > 0} {
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  global_route -start_incremental
-  foreach {name sites} $marker_moves {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no cell $name to move"
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $sites * $site_width}] $y
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: moved $name by $sites sites"
-  }
-  detailed_placement
-  global_route -end_incremental
+  move_marker_cells $marker_moves eco
   detailed_route {*}$route_options
 }
 

@@ -10,6 +10,29 @@ read_db $results_dir/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Move the cells that the sign-off deck found under a router wire, and route their nets again
+if {[info exists marker_moves] && [llength $marker_moves] > 0} {
+  source $::env(FLOW_DIR)/common/markers.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  set route_options [list -output_drc $results_dir/5_final_drc.rpt -droute_end_iter $route_passes \
+    -bottom_routing_layer M1 -top_routing_layer $max_routing_layer -verbose 1]
+  remove_fillers
+  move_marker_cells $marker_moves final
+  detailed_route {*}$route_options
+  file delete $results_dir/5_final_drc.rpt
+  detailed_route -check_only {*}$route_options
+  set stream [open $results_dir/5_final_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  puts "final: $markers router violations"
+  if {$markers > 0} {
+    error "final: $markers router violations left, see $results_dir/5_final_drc.rpt"
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}
+
 # Write the database and DEF before extraction, which drops the router's patches
 write_db $results_dir/5_final.odb
 write_def $results_dir/5_final.def
