@@ -32,8 +32,8 @@ set route_keep_markers 0
 # Cells to move in the final stage, with the sites to move them by
 # A move answers a sign-off marker of one layout and is cleared with the next placement. The
 # layout of commit a55c6e2 had a V0.M1.AUX.3 marker on _33214_, found by the top's deck over
-# the merged slice.
-set marker_moves {_33214_ 2}
+# the merged slice, in a full row.
+set marker_moves {_33214_ flip}
 # Fill each row with fillers of its cells' threshold voltage
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
