@@ -606,10 +606,13 @@ unloads the centre net and so brings the spine's root earlier, so the step
 reads the spine's arrival again after every delay. It adds no slice delay that
 would take the slice pins past 250 ps, because the slice budgets assume that
 limit, so the limit takes precedence over the balance. At the clock tree stage
-of the top's layout of commit a55c6e2 the step added one slice delay, and at SS
+of the top's layout of commit df8f456 the step added one slice delay, and at SS
 on estimated wires the slice pins arrive at 219.9 ps, the spine's registers at
-a mean of 452.3 ps and the slices' registers at 458.3 ps. The routed figures of
-the project's clock check are in the README, section Targets and results.
+a mean of 448.8 ps and the slices' registers at 458.3 ps. That is 9.5 ps apart,
+outside the 8 ps aim, because the step adds no spine delay after a slice delay
+and one slice delay moves the slices by more than the aim's width. The routed
+figures of the project's clock check are in the README, section Targets and
+results.
 
 The APB tree is not padded to the core registers. In ``shift`` the constraints
 drop the paths within each clock to the D pin of every scan flop whose scan
