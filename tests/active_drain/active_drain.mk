@@ -1,4 +1,4 @@
-# ACTIVE held over the last host writes
+# ACTIVE held over the last host writes and late chunks
 
 include tools/tools.mk
 

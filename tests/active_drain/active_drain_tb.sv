@@ -1,4 +1,4 @@
-// ACTIVE over the last host writes
+// ACTIVE over the last host writes and late chunks
 
 module active_drain_tb;
 
@@ -22,6 +22,9 @@ module active_drain_tb;
 
   // Cycles that STATUS is polled with the lanes held, after the rest of the operation has finished
   localparam int HOLD_CYCLES = 1500;
+
+  // Cycles that STATUS is polled after a late peer's chunks are in, before the next peer is released
+  localparam int SETTLE_CYCLES = 300;
 
   // Pins
   logic core_clk;
@@ -261,6 +264,26 @@ module active_drain_tb;
     end
   end
 
+  // Chunks of the operation not yet received
+  function automatic int chunks_left();
+    int total;
+    total = 0;
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      total += model.chunks[p] - model.rx_accepted[p];
+    end
+    return total;
+  endfunction
+
+  // Every chunk of the operation is sent and credited back
+  function automatic bit sends_done();
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      if (model.gathers[p] != model.chunks[p] || model.tx_next[p] != model.chunks[p] || model.credit[p] != WINDOW) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // Everything of the operation but the host writes is done
   function automatic bit rest_done();
     for (int p = 0; p < NUM_PEERS; p++) begin
@@ -273,7 +296,7 @@ module active_drain_tb;
     return 1;
   endfunction
 
-  // Read STATUS, and fail a read of ACTIVE at 0 while a beat is left
+  // Read STATUS, and fail a read of ACTIVE at 0 while a chunk or a beat is left
   task automatic read_active(output bit active);
     bit [31:0] status;
     bit slverr;
@@ -286,6 +309,9 @@ module active_drain_tb;
       bench_error($sformatf("STATUS.ACTIVE reads 0 with %0d host write beats not taken (left %0d %0d %0d %0d, host_wr_valid %b)",
                             all_beats_left(), beats_left(0), beats_left(1), beats_left(2), beats_left(3),
                             host_wr_valid));
+    end
+    if (!active && chunks_left() != 0) begin
+      bench_error($sformatf("STATUS.ACTIVE reads 0 with %0d chunks not yet received", chunks_left()));
     end
   endtask
 
@@ -402,6 +428,125 @@ module active_drain_tb;
     model.complete();
   endtask
 
+  // One operation in which a peer of each slice withholds its last chunks until every send is credited
+  // and the host write lanes are empty, then the peers send them one slice at a time, last_slice last
+  int late_peer [NUM_SLICES];
+  int late_chunks [NUM_SLICES];
+  int late_beats [NUM_SLICES];
+
+  function automatic bit lanes_drained();
+    if (host_wr_valid !== '0) begin
+      return 0;
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (beats_left(s) != late_beats[s]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic run_late_receive(bit number, int last_slice);
+    bit active;
+    bit released [NUM_SLICES];
+    int reads;
+    int s;
+    longint deadline;
+    longint quiet_cycle;
+    longint settle_cycle;
+
+    // Pick the late peers and the chunks each withholds
+    for (s = 0; s < NUM_SLICES; s++) begin
+      int p;
+      int total;
+      p = PEERS_PER_SLICE * s + rng.range(0, PEERS_PER_SLICE - 1);
+      total = chunk_count(lengths[p]);
+      late_peer[s] = p;
+      late_chunks[s] = 1 + (s + last_slice) % total;
+      late_beats[s] = 0;
+      for (int k = total - late_chunks[s]; k < total; k++) begin
+        late_beats[s] += chunk_beats(lengths[p], k);
+      end
+      settings.send_limit[p] = total - late_chunks[s];
+      released[s] = 0;
+      lane_taken[s] = 0;
+    end
+    hold_at = 0;
+
+    model.start(number, cycle);
+    u_apb.write_expect(REG_CTRL, CTRL_START | (number ? CTRL_OP : 0), 0);
+    u_mac.plan(number, lengths, cycle, 100);
+    $display("active_drain: cycle %0d: operation %0d started, peers %0d %0d %0d %0d withhold their last %0d %0d %0d %0d chunks, slice %0d to be released last",
+             cycle, number, late_peer[0], late_peer[1], late_peer[2], late_peer[3],
+             late_chunks[0], late_chunks[1], late_chunks[2], late_chunks[3], last_slice);
+
+    // Poll STATUS until every send is credited and the lanes hold nothing, then for HOLD_CYCLES more
+    reads = 0;
+    quiet_cycle = -1;
+    deadline = cycle + 30000;
+    do begin
+      read_active(active);
+      reads++;
+      if (quiet_cycle < 0 && sends_done() && lanes_drained()) begin
+        quiet_cycle = cycle;
+        $display("active_drain: cycle %0d: sends credited, host write lanes empty, %0d chunks to come, ACTIVE reads %0d",
+                 cycle, chunks_left(), active);
+      end
+    end while (active && (quiet_cycle < 0 || cycle < quiet_cycle + HOLD_CYCLES) && cycle < deadline);
+    if (quiet_cycle < 0) begin
+      bench_error($sformatf("operation %0d: sends never credited with the host write lanes empty", number));
+    end
+    $display("active_drain: cycle %0d: %0d STATUS reads before the late chunks, ACTIVE reads %0d", cycle, reads, active);
+
+    // Release the late peers one slice at a time. The MAC model sends only after remote_dirty is set,
+    // so lifting the send limit alone would release nothing.
+    for (int step = 0; step < NUM_SLICES && active; step++) begin
+      s = (last_slice + 1 + step) % NUM_SLICES;
+      settings.send_limit[late_peer[s]] = -1;
+      u_mac.remote_dirty = 1;
+      released[s] = 1;
+      $display("active_drain: cycle %0d: peer %0d released", cycle, late_peer[s]);
+
+      // Poll until its chunks are written to the host, then a while more or, after the last peer, until ACTIVE falls
+      settle_cycle = -1;
+      deadline = cycle + 20000;
+      do begin
+        read_active(active);
+        if (settle_cycle < 0 && beats_left(s) == 0) begin
+          settle_cycle = cycle;
+        end
+      end while (active && (settle_cycle < 0 || step == NUM_SLICES - 1 || cycle < settle_cycle + SETTLE_CYCLES)
+                 && cycle < deadline);
+      if (settle_cycle < 0) begin
+        bench_error($sformatf("operation %0d: chunks of peer %0d not written to the host %0d cycles after release",
+                              number, late_peer[s], 20000));
+      end else if (step == NUM_SLICES - 1) begin
+        if (active) begin
+          bench_error($sformatf("operation %0d: ACTIVE still 1 %0d cycles after the last chunk was written",
+                                number, cycle - settle_cycle));
+        end else begin
+          $display("active_drain: cycle %0d: ACTIVE reads 0, last host write at cycle %0d", cycle, last_write);
+        end
+      end
+    end
+
+    // Release the rest in case ACTIVE fell early, and let their chunks in before the completion check
+    for (s = 0; s < NUM_SLICES; s++) begin
+      if (!released[s]) begin
+        settings.send_limit[late_peer[s]] = -1;
+        u_mac.remote_dirty = 1;
+      end
+    end
+    deadline = cycle + 20000;
+    while (all_beats_left() != 0 && cycle < deadline) begin
+      wait_cycles(10);
+    end
+    if (model.check_complete(1) != 0) begin
+      bench_error($sformatf("operation %0d incomplete when ACTIVE fell", number));
+    end
+    model.complete();
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -433,6 +578,11 @@ module active_drain_tb;
     load_table();
     run_operation(0, 2);
     run_operation(1, 1);
+
+    // Take each slice last once, so that a single slice reporting its receive side done too early is seen
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      run_late_receive(s % 2 == 1, s);
+    end
     wait_cycles(50);
     if (total_errors() == 0) begin
       $display("active_drain: PASS, %0d cycles", cycle);
