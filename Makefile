@@ -20,6 +20,7 @@ include tests/bist_fault/bist_fault.mk
 include tests/scan/scan.mk
 include tests/long_peer/long_peer.mk
 include tests/active_drain/active_drain.mk
+include tests/ctrl_rules/ctrl_rules.mk
 include tests/reset_start/reset_start.mk
 include doc/generated/generated.mk
 
@@ -30,12 +31,12 @@ LEVELS := a2a_slice a2a_top
 .PHONY: help unit signoff-ci signoff-ci-a2a_slice signoff-ci-a2a_top early early-a2a_slice early-a2a_top ci
 
 help:
-	@echo "tests:    make ci (what CI runs), unit, long-peer, active-drain, reset-start, reset-start-netlist, bench, bench-sim, bench-negative, bist-fault, model, formal, formal-negative, formal-ready, timed"
+	@echo "tests:    make ci (what CI runs), unit, long-peer, active-drain, ctrl-rules, reset-start, reset-start-netlist, bench, bench-sim, bench-negative, bist-fault, model, formal, formal-negative, formal-ready, formal-ctrl, timed"
 	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow, handoff, handoff-negative, integration-tables"
 	@echo "sign-off: make signoff (everything), signoff-ci, early, checks, scan-shift, reset-x, bist-cycles"
 
 # Unit and project tests
-unit: stage_xbar_unit slice_smoke spine_smoke bist-fault long-peer active-drain reset-start
+unit: stage_xbar_unit slice_smoke spine_smoke bist-fault long-peer active-drain ctrl-rules reset-start formal-ctrl
 
 signoff-ci: signoff-ci-a2a_slice signoff-ci-a2a_top
 
@@ -149,7 +150,7 @@ signoff-full-a2a_slice signoff-full-a2a_top: signoff-full-%:
 	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$*
 
 # Everything that continuous integration runs, with a count at the end
-CI_STEPS := slice_smoke spine_smoke long-peer active-drain reset-start signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \
+CI_STEPS := slice_smoke spine_smoke long-peer active-drain ctrl-rules reset-start formal-ctrl signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \
   pnr-a2a_slice-place ci-checks-a2a_slice eq-placed-a2a_slice pnr-check-a2a_slice pnr-check-negative-a2a_slice \
   early-a2a_slice synth-a2a_top early-a2a_top
 

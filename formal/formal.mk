@@ -49,3 +49,20 @@ formal-ready:
 	done; \
 	echo "formal: ready comparisons $$passed differ as expected, $$failed failed"; \
 	test $$failed -eq 0
+
+# Compare edits of the CTRL conflict term with the register block
+# START with BIST_START is refused by the two commands' own rules whatever MBIST_MODE is, so
+# dropping that pair changes no output and no register, and no test can see it. Joining the last
+# two pairs with a logical and must differ, which shows that the comparison can fail.
+FORMAL_CTRL_JOBS := no_start_bist:equal swap_bist_and:differ
+
+.PHONY: formal-ctrl
+
+formal-ctrl:
+	@passed=0; failed=0; \
+	for job in $(FORMAL_CTRL_JOBS); do \
+	  if FORMAL_DIR=$(FORMAL_DIR) sh formal/ctrl_decode.sh $${job%%:*} $${job##*:}; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "formal-ctrl: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
