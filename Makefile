@@ -21,6 +21,7 @@ include tests/scan/scan.mk
 include tests/long_peer/long_peer.mk
 include tests/active_drain/active_drain.mk
 include tests/ctrl_rules/ctrl_rules.mk
+include tests/gather_queue/gather_queue.mk
 include tests/reset_start/reset_start.mk
 include doc/generated/generated.mk
 
@@ -31,12 +32,12 @@ LEVELS := a2a_slice a2a_top
 .PHONY: help unit signoff-ci signoff-ci-a2a_slice signoff-ci-a2a_top early early-a2a_slice early-a2a_top ci
 
 help:
-	@echo "tests:    make ci (what CI runs), unit, long-peer, active-drain, ctrl-rules, reset-start, reset-start-netlist, bench, bench-sim, bench-negative, bist-fault, model, formal, formal-negative, formal-ready, formal-ctrl, timed"
+	@echo "tests:    make ci (what CI runs), unit, long-peer, active-drain, ctrl-rules, gather-queue, reset-start, reset-start-netlist, bench, bench-sim, bench-negative, bist-fault, model, formal, formal-negative, formal-ready, formal-ctrl, timed"
 	@echo "build:    make synth, eq-a2a_slice, eq-a2a_top, pnr, pnr-check, ci-flow, handoff, handoff-negative, integration-tables"
 	@echo "sign-off: make signoff (everything), signoff-ci, early, checks, scan-shift, reset-x, bist-cycles"
 
 # Unit and project tests
-unit: stage_xbar_unit slice_smoke spine_smoke bist-fault long-peer active-drain ctrl-rules reset-start formal-ctrl
+unit: stage_xbar_unit slice_smoke spine_smoke bist-fault long-peer active-drain ctrl-rules gather-queue reset-start formal-ctrl
 
 signoff-ci: signoff-ci-a2a_slice signoff-ci-a2a_top
 
@@ -138,7 +139,7 @@ signoff:
 	wait; \
 	$(call signoff_steps,ir_sum,ir-sum ir-sum-negative); \
 	for log in slice_layout top_layout slice_signoff feeds top_signoff checks ir_sum; do \
-	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|check: a2a_(slice|top), [0-9]|scan-shift-|reset-x|reset-start|long-peer|active-drain|bist-cycles|feeds:|handoff: ([0-9]|PASS the nominal|FAIL the)|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke|ir-sum: ([0-9]|pass|FAIL|negative))' $(SIGNOFF_LOGS)/$$log.log; \
+	  grep -hE '^(signoff: step|SIGNOFF|checks: (negative tests )?[0-9]|check: a2a_(slice|top), [0-9]|scan-shift-|reset-x|reset-start|long-peer|active-drain|ctrl-rules|gather-queue|formal-ctrl: [0-9]|bist-cycles|feeds:|handoff: ([0-9]|PASS the nominal|FAIL the)|integration|RESULT|bist-fault: all|SPINE SMOKE|PASS slice_smoke|ir-sum: ([0-9]|pass|FAIL|negative))' $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	failed=$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
 	echo "signoff: took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
@@ -150,7 +151,7 @@ signoff-full-a2a_slice signoff-full-a2a_top: signoff-full-%:
 	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$*
 
 # Everything that continuous integration runs, with a count at the end
-CI_STEPS := slice_smoke spine_smoke long-peer active-drain ctrl-rules reset-start formal-ctrl signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \
+CI_STEPS := slice_smoke spine_smoke long-peer active-drain ctrl-rules gather-queue reset-start formal-ctrl signoff-ci-a2a_slice signoff-ci-a2a_top synth-a2a_slice eq-a2a_slice \
   pnr-a2a_slice-place ci-checks-a2a_slice eq-placed-a2a_slice pnr-check-a2a_slice pnr-check-negative-a2a_slice \
   early-a2a_slice synth-a2a_top early-a2a_top
 
